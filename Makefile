@@ -7,7 +7,7 @@ DESIGN      := umon
 NUM_THREADS ?= 4
 BUILD_DIR   ?= build/$(DESIGN)
 FLOW_SDC    ?= constraints/$(DESIGN)_func.sdc
-MODES       := func shift bist
+MODES       := func shift bist capture
 YOSYS       ?= yosys
 OPENROAD    ?= openroad
 PYTHON      ?= python3
@@ -67,7 +67,7 @@ $(BUILD_DIR)/1_synth.odb: $(BUILD_DIR)/synth.sha256
 	$(call run_openroad,flow/synth_db.tcl,synth_db)
 
 $(BUILD_DIR)/floorplan.sha256: $(BUILD_DIR)/1_synth.odb FORCE
-	$(call digest,$< flow/floorplan.tcl $(SETTINGS))
+	$(call digest,$< flow/floorplan.tcl flow/umon_pins.csv $(SETTINGS))
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/floorplan.sha256
 	$(call run_openroad,flow/floorplan.tcl,floorplan)
@@ -94,8 +94,9 @@ $(BUILD_DIR)/cts.sha256: $(BUILD_DIR)/4_place.odb FORCE
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.sha256
 	$(call run_openroad,flow/cts.tcl,cts,CTS_OUTPUT=$(BUILD_DIR)/5_tree.odb)
 	$(call run_openroad,flow/hold.tcl,hold_shift,HOLD_MODE=shift HOLD_INPUT=$(BUILD_DIR)/5_tree.odb HOLD_OUTPUT=$(BUILD_DIR)/5_hold_shift.odb)
-	$(call run_openroad,flow/hold.tcl,hold_bist,HOLD_MODE=bist HOLD_INPUT=$(BUILD_DIR)/5_hold_shift.odb HOLD_OUTPUT=$@)
-	@grep -h "^hold_" $(LOGS)/hold_shift.log $(LOGS)/hold_bist.log
+	$(call run_openroad,flow/hold.tcl,hold_capture,HOLD_MODE=capture HOLD_INPUT=$(BUILD_DIR)/5_hold_shift.odb HOLD_OUTPUT=$(BUILD_DIR)/5_hold_capture.odb)
+	$(call run_openroad,flow/hold.tcl,hold_bist,HOLD_MODE=bist HOLD_INPUT=$(BUILD_DIR)/5_hold_capture.odb HOLD_OUTPUT=$@)
+	@grep -h "^hold_" $(LOGS)/hold_shift.log $(LOGS)/hold_capture.log $(LOGS)/hold_bist.log
 	@rm -f $(BUILD_DIR)/reports/cts_clock.rpt
 	@CLOCK_DB=$@ CLOCK_REPORT=$(BUILD_DIR)/reports/cts_clock.rpt $(OPENROAD) -no_init -exit scripts/clock_report.tcl \
 	  > $(LOGS)/cts_clock.log 2>&1 || true
@@ -122,10 +123,12 @@ $(BUILD_DIR)/eco.sha256: $(BUILD_DIR)/6_route.odb FORCE
 $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/eco.sha256
 	$(call run_openroad,flow/eco.tcl,eco_func_1,ECO_MODE=func ECO_ROUND=1 ECO_INPUT=$(BUILD_DIR)/6_route ECO_OUTPUT=$(BUILD_DIR)/6_eco_func_1)
 	$(call run_openroad,flow/eco.tcl,eco_shift_1,ECO_MODE=shift ECO_ROUND=1 ECO_INPUT=$(BUILD_DIR)/6_eco_func_1 ECO_OUTPUT=$(BUILD_DIR)/6_eco_shift_1)
-	$(call run_openroad,flow/eco.tcl,eco_bist_1,ECO_MODE=bist ECO_ROUND=1 ECO_INPUT=$(BUILD_DIR)/6_eco_shift_1 ECO_OUTPUT=$(BUILD_DIR)/6_eco_bist_1)
+	$(call run_openroad,flow/eco.tcl,eco_capture_1,ECO_MODE=capture ECO_ROUND=1 ECO_INPUT=$(BUILD_DIR)/6_eco_shift_1 ECO_OUTPUT=$(BUILD_DIR)/6_eco_capture_1)
+	$(call run_openroad,flow/eco.tcl,eco_bist_1,ECO_MODE=bist ECO_ROUND=1 ECO_INPUT=$(BUILD_DIR)/6_eco_capture_1 ECO_OUTPUT=$(BUILD_DIR)/6_eco_bist_1)
 	$(call run_openroad,flow/eco.tcl,eco_func_2,ECO_MODE=func ECO_ROUND=2 ECO_INPUT=$(BUILD_DIR)/6_eco_bist_1 ECO_OUTPUT=$(BUILD_DIR)/6_eco_func_2)
 	$(call run_openroad,flow/eco.tcl,eco_shift_2,ECO_MODE=shift ECO_ROUND=2 ECO_INPUT=$(BUILD_DIR)/6_eco_func_2 ECO_OUTPUT=$(BUILD_DIR)/6_eco_shift_2)
-	$(call run_openroad,flow/eco.tcl,eco_bist_2,ECO_MODE=bist ECO_ROUND=2 ECO_INPUT=$(BUILD_DIR)/6_eco_shift_2 ECO_OUTPUT=$(BUILD_DIR)/6_eco)
+	$(call run_openroad,flow/eco.tcl,eco_capture_2,ECO_MODE=capture ECO_ROUND=2 ECO_INPUT=$(BUILD_DIR)/6_eco_shift_2 ECO_OUTPUT=$(BUILD_DIR)/6_eco_capture_2)
+	$(call run_openroad,flow/eco.tcl,eco_bist_2,ECO_MODE=bist ECO_ROUND=2 ECO_INPUT=$(BUILD_DIR)/6_eco_capture_2 ECO_OUTPUT=$(BUILD_DIR)/6_eco)
 	@grep -h "^eco " $(foreach round,1 2,$(foreach mode,$(MODES),$(LOGS)/eco_$(mode)_$(round).log))
 
 $(BUILD_DIR)/final.sha256: $(BUILD_DIR)/6_eco.odb FORCE

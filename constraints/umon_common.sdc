@@ -64,9 +64,9 @@ set_input_delay  {*}$core_outside -min 0            $test_inputs
 set_output_delay {*}$core_outside -max $test_budget $test_outputs
 set_output_delay {*}$core_outside -min 0            $test_outputs
 
-# Scan shift runs at 100 MHz with every interface idle, so in that mode the
-# functional ports take the test pins' 40% as well.
-if {$umon_mode eq "shift"} {
+# Scan shift and capture run at 100 MHz with every interface idle, so in
+# those modes the functional ports take the test pins' 40% as well.
+if {$umon_mode in {shift capture}} {
   set shift_inputs  [concat $sample_inputs $axi_inputs]
   set shift_outputs [concat $sample_outputs $mask_outputs $axi_outputs $phase_output]
   set_input_delay  {*}$core_outside -max $test_budget $shift_inputs

@@ -39,7 +39,7 @@ check_setup -verbose
 set setup_text [string trim [sta::redirect_string_end]]
 
 # OpenSTA passes no rising edge through a clock gate whose SE is held high,
-# so in shift mode the flops behind the gates, and the scan inputs that
+# so in shift and capture mode the flops behind the gates, and the scan inputs that
 # they feed, read as unconstrained although sign-off times them. Those are
 # counted apart; anything else fails.
 proc gated_flop {inst} {
@@ -82,7 +82,7 @@ foreach line [split $setup_text "\n"] {
   if {[regexp {^Warning} $line]} { set section other; fail "check_setup: $line"; continue }
   set pin_name [string trim $line]
   if {$pin_name eq ""} continue
-  if {$section eq "unconstrained" && $::env(CHECK_MODE) eq "shift"} {
+  if {$section eq "unconstrained" && $::env(CHECK_MODE) in {shift capture}} {
     set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
     set pin [string range $pin_name [expr {[string last / $pin_name] + 1}] end]
     if {[dict exists $flops_by_name $inst_name]} {
@@ -96,7 +96,7 @@ foreach line [split $setup_text "\n"] {
   }
   fail "check_setup: $line"
 }
-if {$gated_endpoints} { puts "note: $gated_endpoints endpoints behind clock gates held open in shift mode" }
+if {$gated_endpoints} { puts "note: $gated_endpoints endpoints behind clock gates held open in $::env(CHECK_MODE) mode" }
 
 # ------------------------------------------------------------------------------
 # Verdict

@@ -102,23 +102,17 @@ set tag_h   [expr {[$tag_master_obj getHeight]   / double($dbu)}]
 set count_w [expr {[$count_master_obj getWidth]  / double($dbu)}]
 set count_h [expr {[$count_master_obj getHeight] / double($dbu)}]
 
-# The grid step is a common multiple of the row height (0.27) and the M4
-# track pitch (0.048), so macros flush with a core edge keep pins on track.
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {max(sqrt($core_area / $core_aspect), $macro_field_min_h)}]
-set core_height [snap_up $core_height $grid_step]
-set core_width  [snap_up [expr {$core_area / $core_height}] $grid_step]
+lassign $die_size  die_x1 die_y1
+lassign $core_size core_width core_height
+set core_x0 [expr {($die_x1 - $core_width) / 2}]
+set core_y0 [expr {($die_y1 - $core_height) / 2}]
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+if {$core_height < $macro_field_min_h} { error "core height $core_height um under the macro field's $macro_field_min_h um" }
 
 set field_width [expr {4 * $tag_w + 2 * $channel_width + $column_pair_gap}]
 set strip_width [expr {$core_width - $field_width}]
 if {$strip_width < 60.0} { error "strips too narrow: $strip_width um beside a $field_width um macro field" }
-
-set core_x0 $die_margin
-set core_y0 $die_margin
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1  [expr {$core_x1 + $die_margin}]
-set die_y1  [expr {$core_y1 + $die_margin}]
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_x1 $die_y1] \
@@ -226,44 +220,23 @@ for {set column 0} {$column < 4} {incr column} {
 # Pins
 # ------------------------------------------------------------------------------
 
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports -quiet $pattern] { lappend names [get_full_name $port] }
-  }
-  if {![llength $names]} { error "no port matches $patterns" }
-  return $names
+# Every pin comes from the frozen pin table, and the table and the netlist
+# must name the same ports.
+set handle [open $pin_table]
+set placed {}
+while {[gets $handle line] >= 0} {
+  if {[string match #* $line] || [string match name,* $line] || [string trim $line] eq ""} continue
+  lassign [split $line ,] name edge order layer x y width height
+  if {[$block findBTerm $name] eq "NULL"} { error "pin table row $name matches no port" }
+  if {[dict exists $placed $name]} { error "pin table lists $name twice" }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  dict set placed $name $edge
 }
-
-set middle_x   [expr {($column_x(1) + $tag_w + $column_x(2)) / 2}]
-set test_span  40.0
-set way_mask_ports [lsort -dictionary [port_names way_mask*]]
-
-# Sample pins spread over the west edge and way mask pins over the east
-# edge in bit order, each on an M4 track.
-proc spread_pins {names x} {
-  set count [llength $names]
-  set index 0
-  foreach name $names {
-    set y [expr {$::core_y0 + ($index + 0.5) * $::core_height / $count}]
-    set y [expr {0.012 + round(($y - 0.012) / 0.048) * 0.048}]
-    place_pin -pin_name $name -layer $::pin_layer_h -location [list $x $y] -pin_size {0.5 0.024} \
-      -force_to_die_boundary
-    incr index
-  }
+close $handle
+foreach bterm [$block getBTerms] {
+  if {![dict exists $placed [$bterm getName]]} { error "port [$bterm getName] is missing from $pin_table" }
 }
-spread_pins [lsort -dictionary [port_names smp*]] 0.25
-spread_pins $way_mask_ports [expr {$die_x1 - 0.25}]
-set_io_pin_constraint -pin_names [port_names axi_*] \
-  -region bottom:[format %.3f $east_x0]-[format %.3f [expr {$core_x1 - 2.0}]]
-set_io_pin_constraint -pin_names [port_names {test_mode scan_en bist_* scan_in* scan_out* core_rst_n reg_rst_n}] \
-  -region bottom:[format %.3f [expr {$middle_x - $test_span}]]-[format %.3f [expr {$middle_x + $test_span}]]
-
-# The clock enters at the north-east corner, where the cluster spine ends.
-place_pin -pin_name clk -layer $pin_layer_v -location [list [expr {$core_x1 - 1.0}] $die_y1] \
-  -pin_size {0.024 0.5} -force_to_die_boundary
-
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 2 -min_distance 0.2
+puts "pins placed from $pin_table: [dict size $placed]"
 
 # ------------------------------------------------------------------------------
 # Taps
@@ -281,7 +254,7 @@ puts $handle [format "%-22s %10.2f x %.2f um" die $die_x1 $die_y1]
 puts $handle [format "%-22s %10.2f x %.2f um" core $core_width $core_height]
 puts $handle [format "%-22s %10.1f um2" "cell area" $cell_area]
 puts $handle [format "%-22s %10.1f um2" "macro area" $macro_area]
-puts $handle [format "%-22s %10.1f %%" utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $handle [format "%-22s %10.1f %%" "starting utilization" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $handle [format "%-22s %10d" "scan flops" $swapped]
 puts $handle [format "%-22s %10d" engines $num_engines]
 puts $handle [format "%-22s %10.2f um" "tag row gap" $row_gap]

@@ -74,11 +74,13 @@ set abc_load_ff     3.898
 # ------------------------------------------------------------------------------
 
 set site_name          asap7sc7p5t
-set core_utilization   0.52
-set core_aspect        1.5
+# The outline is frozen as the first synthesis sized it for 52% starting
+# utilization at about 3:2, so a later netlist cannot move it.
+set die_size           {313.20 211.68}
+set core_size          {304.56 203.04}
 set macro_field_min_h  192.0
-set die_margin         4.32
 set grid_step          2.16
+set pin_table          flow/umon_pins.csv
 set channel_width      35.0
 set column_pair_gap    8.0
 # The west strip holds little beyond the sample port registers, so it is
@@ -88,8 +90,6 @@ set strip_ratio        {20 75}
 set macro_halo         1.08
 set tap_cell           TAPCELL_ASAP7_75t_$primary_suffix
 set tap_distance       25
-set pin_layer_h        M4
-set pin_layer_v        M5
 
 # ------------------------------------------------------------------------------
 # Routing layers

@@ -52,7 +52,8 @@ if {[info exists ::env(CHECK_FLIP_MACRO)] && $::env(CHECK_FLIP_MACRO)} {
 # Flow settings
 # ------------------------------------------------------------------------------
 
-require {$core_utilization == 0.52} "starting utilization set to $core_utilization, not 0.52"
+require {$die_size eq {313.20 211.68} && $core_size eq {304.56 203.04}} \
+  "outline set to die $die_size and core $core_size, not the frozen 313.20 x 211.68 and 304.56 x 203.04 um"
 require {$min_signal_layer eq "M2" && $max_signal_layer eq "M7"} \
   "signal layers $min_signal_layer-$max_signal_layer, not M2-M7"
 require {$power_layers eq {M8 M9}} "power-only layers $power_layers, not M8 M9"
@@ -86,6 +87,8 @@ puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2
 # sit a few points above the starting 52%.
 require {$utilization >= 0.50 && $utilization <= 0.58} \
   [format "utilization %.1f%% outside 50-58%%" [expr {100 * $utilization}]]
+require {[$die dx] == round(313.20 * $dbu) && [$die dy] == round(211.68 * $dbu) && [$core dx] == round(304.56 * $dbu) && [$core dy] == round(203.04 * $dbu)} \
+  [format "die %.2f x %.2f um and core %.2f x %.2f um, not the frozen outline" [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]
 set aspect [expr {[um [$core dx]] / [um [$core dy]]}]
 require {$aspect >= 1.3 && $aspect <= 1.7} [format "core aspect %.2f, not about 3:2" $aspect]
 
@@ -207,6 +210,28 @@ foreach bterm [$block getBTerms] {
     default   { fail "$name has no assigned edge" }
   }
 }
+
+# Every pin stands where the frozen pin table puts it.
+set handle [open $pin_table]
+set listed 0
+while {[gets $handle line] >= 0} {
+  if {[string match #* $line] || [string match name,* $line] || [string trim $line] eq ""} continue
+  lassign [split $line ,] name edge order layer x y width height
+  incr listed
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { fail "pin table row $name matches no port"; continue }
+  set box [$bterm getBBox]
+  set shape [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] [um [$box dx]] [um [$box dy]]]
+  set want [list $x $y $width $height]
+  set moved 0
+  foreach have $shape expected $want { if {abs($have - $expected) > 0.0005} { set moved 1 } }
+  set pin_layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+  require {!$moved && $pin_layer eq $layer && [pin_side $bterm] eq $edge} \
+    "$name at [format {%.3f %.3f, %.3f x %.3f um} {*}$shape] on $pin_layer ([pin_side $bterm]), table [format {%.3f %.3f, %.3f x %.3f um} {*}$want] on $layer ($edge)"
+}
+close $handle
+set signal_pins [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+require {$listed == $signal_pins} "pin table lists $listed pins, the block has $signal_pins"
 
 # ------------------------------------------------------------------------------
 # Power layers

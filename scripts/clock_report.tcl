@@ -116,11 +116,17 @@ proc write_clock_report {file} {
   # from the extraction.
   set core_insertion [expr {[dict get $::clock_figures core_clk "port registers" mean] - [dict get $::clock_report_offset core_clk]}]
   set reg_insertion  [expr {[dict get $::clock_figures reg_clk "port registers" mean] - [dict get $::clock_report_offset reg_clk]}]
+  set core_latest    [expr {[dict get $::clock_figures core_clk "all sinks" max] - [dict get $::clock_report_offset core_clk]}]
+  set reg_latest     [expr {[dict get $::clock_figures reg_clk "all sinks" max] - [dict get $::clock_report_offset reg_clk]}]
   if {[dict get $::clock_report_offset core_clk] || [dict get $::clock_report_offset reg_clk]} {
     puts $handle [format "placement estimate: insertion judged less %s ps (core %.1f ps, register clock %.1f ps)" \
       $::clock_report_offset $core_insertion $reg_insertion]
+    puts $handle [format "placement estimate: latest sinks judged less the same (core %.1f ps, register clock %.1f ps)" \
+      $core_latest $reg_latest]
   }
   set core_skew      [dict get $::clock_figures core_clk "all sinks" skew]
+  if {$core_latest > $::core_insertion_cap_ps} { lappend misses [format "core latest sink %.1f ps over %d" $core_latest $::core_insertion_cap_ps] }
+  if {$reg_latest > $::reg_insertion_cap_ps}   { lappend misses [format "register latest sink %.1f ps over %d" $reg_latest $::reg_insertion_cap_ps] }
   if {$core_insertion > $::core_insertion_cap_ps} { lappend misses [format "core insertion %.1f ps over %d" $core_insertion $::core_insertion_cap_ps] }
   if {$reg_insertion > $::reg_insertion_cap_ps}   { lappend misses [format "register insertion %.1f ps over %d" $reg_insertion $::reg_insertion_cap_ps] }
   if {$core_insertion < $::core_insertion_floor_ps} { lappend misses [format "core insertion %.1f ps under %d" $core_insertion $::core_insertion_floor_ps] }

@@ -63,17 +63,17 @@ puts "targets on $database ([expr {$routed ? "extracted wires" : "placement esti
 # Utilization
 # ------------------------------------------------------------------------------
 
-# The starting figure is the floorplan stage's own, cells at synthesis and
-# macros over the core.
+# The outline is frozen, so the starting utilization (cells at synthesis
+# and macros over the core) is a measured figure, reported with the die.
 set starting ""
 if {![catch {open $build_dir/reports/floorplan.rpt} handle]} {
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {^utilization\s+([0-9.]+)\s*%} $line -> value]} { set starting $value }
+    if {[regexp {^starting utilization\s+([0-9.]+)\s*%} $line -> value]} { set starting $value }
   }
   close $handle
 }
-target "starting utilization (%)" $starting % 52.5 max
-target "starting utilization, lower bound (%)" $starting % 51.5 min
+puts [format "INFO die area                                  %10.1f um2" [expr {[$die dx] * [$die dy] / double($dbu * $dbu)}]]
+puts [format "INFO starting utilization                      %10s %%" [expr {$starting eq "" ? "n/a" : $starting}]]
 
 set cells 0
 set slvt 0
@@ -115,6 +115,8 @@ if {$trunk eq "NULL"} {
     if {[dict exists $::clock_figures $clock $group $key]} { return [dict get $::clock_figures $clock $group $key] }
     return ""
   }
+  target "core insertion, latest sink (ps)" [clock_figure core_clk "all sinks" max] ps $core_insertion_cap_ps max
+  target "register insertion, latest sink (ps)" [clock_figure reg_clk "all sinks" max] ps $reg_insertion_cap_ps max
   target "core insertion, port registers (ps)" [clock_figure core_clk "port registers" mean] ps $core_insertion_cap_ps max
   target "core insertion, port registers, floor (ps)" [clock_figure core_clk "port registers" mean] ps $core_insertion_floor_ps min
   target "register insertion, port registers (ps)" [clock_figure reg_clk "port registers" mean] ps $reg_insertion_cap_ps max

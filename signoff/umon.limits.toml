@@ -14,7 +14,8 @@ top_supply_layer = "M9"
 fakeram7_64x256 = 3.0
 fakeregfile_128x64 = 1.5
 
-# Clocks: functional and BIST modes at speed, scan shift at 100 MHz
+# Clocks: functional and BIST modes at speed; scan shift and scan capture
+# (stuck-at, test_mode high, scan_en low) at 100 MHz
 [[timing.clock]]
 name = "core_clk"
 modes = ["func", "bist"]
@@ -29,7 +30,7 @@ uncertainty_ns = [0.010, 0.038]
 
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.038]
 
@@ -62,7 +63,7 @@ load_ff = 10
 # Test pins, south edge, 40% of the period outside
 [[timing.port]]
 name = "scan_*"
-modes = ["func", "shift", "bist"]
+modes = ["func", "shift", "capture", "bist"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
@@ -70,7 +71,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "test_*"
-modes = ["func", "shift", "bist"]
+modes = ["func", "shift", "capture", "bist"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
@@ -78,7 +79,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "bist_*"
-modes = ["func", "shift", "bist"]
+modes = ["func", "shift", "capture", "bist"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
@@ -100,3 +101,10 @@ max = 10
 [[goal]]
 figure = "bench_bist_cycles"
 max = 20000
+
+# Outline, frozen at RTL freeze: 313.20 x 211.68 um die as floorplanned for
+# 52% starting utilization, about 3:2 wide east-west
+[[goal]]
+figure = "die_area_um2"
+min = 66290
+max = 66310

@@ -29,6 +29,21 @@ sdc  = ["constraints/umon_shift.sdc"]
 name = "bist"
 sdc  = ["constraints/umon_bist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/umon_capture.sdc"]
+
+# ----------------------------------------------------------------------------
+# Frozen outline and pins
+# ----------------------------------------------------------------------------
+# The start holds the die, the rows and the pins of the frozen floorplan,
+# written by scripts/pin_table.tcl with the pin table that the floorplan
+# places from.
+[frozen]
+start  = "signoff/umon_start.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "the outline and the pins are frozen, so the chip floorplan can rely on them"
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
@@ -62,11 +77,11 @@ driver = "BUFx4_ASAP7_75t_R"
 name   = "*_rst_n"
 driver = "BUFx4_ASAP7_75t_R"
 
-# In scan shift the functional ports are held to the test pins' rule, 40% of
-# the 10 ns shift period outside the block.
+# In scan shift and capture the functional ports are held to the test pins'
+# rule, 40% of the 10 ns test period outside the block.
 [[timing.port]]
 name       = "smp*"
-modes      = ["shift"]
+modes      = ["shift", "capture"]
 input_pct  = [0, 40]
 output_pct = [0, 40]
 driver     = "BUFx4_ASAP7_75t_R"
@@ -74,14 +89,14 @@ load_ff    = 10
 
 [[timing.port]]
 name       = "way_mask*"
-modes      = ["shift"]
+modes      = ["shift", "capture"]
 output_pct = [0, 40]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 10
 
 [[timing.port]]
 name       = "axi_*"
-modes      = ["shift"]
+modes      = ["shift", "capture"]
 input_pct  = [0, 40]
 output_pct = [0, 40]
 driver     = "BUFx4_ASAP7_75t_R"
