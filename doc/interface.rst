@@ -110,6 +110,157 @@ ones, and keep their values through a memory test and a register reset.
 100 MHz. ``bist_start``, ``bist_done`` and ``bist_pass`` are described in
 section 6.
 
+2.6 Pin placement
+-----------------
+
+The outline and the pins are frozen. The die is 313.20 x 211.68 um and the
+core 304.56 x 203.04 um, centred on it. Every signal pin is a single shape on
+the die edge, on M4 on the west and east edges and on M5 on the south and
+north edges. The pin table ``flow/umon_pins.csv`` gives each pin's edge,
+layer, order, centre and size, and the floorplan places every pin from it.
+The abstract carries the same order.
+
+The order below counts along each edge, south to north on the west and east
+edges and west to east on the south and north edges. Positions are pin
+centres, y on the west and east edges and x on the south and north edges.
+Sample pins are 0.500 x 0.024 um, way mask pins the same, the clock pin
+0.024 x 0.500 um, and the south edge pins 0.024 x 0.084 um.
+
+========  =====  =========  ================  ==========================
+Edge      Layer  Order      Position (um)     Pins
+========  =====  =========  ================  ==========================
+west      M4     0-43       5.340-92.652      ``smp0_addr[0:43]``
+west      M4     44-47      94.668-100.764    ``smp0_class[0:3]``
+west      M4     48         102.780           ``smp0_ready``
+west      M4     49         104.844           ``smp0_valid``
+west      M4     50-93      106.860-194.172   ``smp1_addr[0:43]``
+west      M4     94-97      196.188-202.284   ``smp1_class[0:3]``
+west      M4     98         204.300           ``smp1_ready``
+west      M4     99         206.364           ``smp1_valid``
+east      M4     0-255      4.716-206.940     ``way_mask[0:255]``
+north     M5     0          307.884           ``clk``
+south     M5     0-7        89.628-91.308     ``scan_in[0:7]``
+south     M5     8          154.908           ``bist_done``
+south     M5     9          155.148           ``test_mode``
+south     M5     10-11      155.388-155.628   ``scan_out[6:7]``
+south     M5     12         155.868           ``scan_out[3]``
+south     M5     13         156.108           ``reg_rst_n``
+south     M5     14         156.348           ``scan_out[2]``
+south     M5     15         156.588           ``scan_out[4]``
+south     M5     16         156.828           ``core_rst_n``
+south     M5     17         157.068           ``scan_en``
+south     M5     18         157.308           ``scan_out[1]``
+south     M5     19         157.548           ``bist_pass``
+south     M5     20         157.788           ``scan_out[0]``
+south     M5     21         158.028           ``bist_start``
+south     M5     22         158.268           ``scan_out[5]``
+south     M5     23         235.068           ``axi_wdata[27]``
+south     M5     24         235.308           ``axi_wdata[14]``
+south     M5     25         235.548           ``axi_wdata[21]``
+south     M5     26         235.788           ``axi_bready``
+south     M5     27         236.028           ``axi_wdata[7]``
+south     M5     28         236.268           ``axi_wdata[29]``
+south     M5     29-30      236.508-236.748   ``axi_wdata[10:9]``
+south     M5     31         236.988           ``axi_wdata[23]``
+south     M5     32         237.228           ``axi_rdata[16]``
+south     M5     33         237.468           ``axi_araddr[6]``
+south     M5     34         237.708           ``axi_rdata[27]``
+south     M5     35         237.948           ``axi_rdata[21]``
+south     M5     36         238.188           ``axi_bvalid``
+south     M5     37         238.428           ``axi_wdata[18]``
+south     M5     38         238.668           ``axi_awaddr[10]``
+south     M5     39         238.908           ``axi_awvalid``
+south     M5     40         239.148           ``axi_rdata[15]``
+south     M5     41         239.388           ``axi_wstrb[0]``
+south     M5     42         239.628           ``axi_rdata[19]``
+south     M5     43         239.868           ``axi_rdata[13]``
+south     M5     44         240.108           ``axi_wdata[16]``
+south     M5     45         240.348           ``axi_rdata[24]``
+south     M5     46         240.588           ``axi_rdata[26]``
+south     M5     47         240.828           ``axi_awaddr[6]``
+south     M5     48         241.068           ``axi_rdata[2]``
+south     M5     49         241.308           ``axi_rdata[31]``
+south     M5     50         241.548           ``axi_wdata[5]``
+south     M5     51         241.788           ``axi_rdata[6]``
+south     M5     52         242.028           ``axi_rdata[8]``
+south     M5     53         242.268           ``axi_wvalid``
+south     M5     54         242.508           ``axi_rresp[1]``
+south     M5     55         242.748           ``axi_rdata[20]``
+south     M5     56         242.988           ``axi_awaddr[3]``
+south     M5     57         243.228           ``axi_wdata[13]``
+south     M5     58         243.468           ``axi_awaddr[2]``
+south     M5     59         243.708           ``axi_rdata[9]``
+south     M5     60         243.948           ``axi_awaddr[8]``
+south     M5     61         244.188           ``axi_wdata[20]``
+south     M5     62         244.428           ``axi_bresp[1]``
+south     M5     63         244.668           ``axi_wdata[24]``
+south     M5     64         244.908           ``axi_rdata[12]``
+south     M5     65         245.148           ``axi_wdata[28]``
+south     M5     66         245.388           ``axi_wdata[17]``
+south     M5     67         245.628           ``axi_wdata[0]``
+south     M5     68         245.868           ``axi_wdata[25]``
+south     M5     69         246.108           ``axi_wdata[12]``
+south     M5     70         246.348           ``axi_rdata[29]``
+south     M5     71         246.588           ``axi_wready``
+south     M5     72         246.828           ``axi_rdata[5]``
+south     M5     73         247.068           ``axi_wstrb[3]``
+south     M5     74         247.308           ``axi_rresp[0]``
+south     M5     75         247.548           ``axi_araddr[4]``
+south     M5     76         247.788           ``axi_araddr[7]``
+south     M5     77         248.028           ``axi_arready``
+south     M5     78         248.268           ``axi_wdata[1]``
+south     M5     79         248.508           ``axi_awaddr[4]``
+south     M5     80         248.748           ``axi_awaddr[7]``
+south     M5     81         248.988           ``axi_awready``
+south     M5     82         249.228           ``axi_wdata[31]``
+south     M5     83         249.468           ``axi_phase``
+south     M5     84         249.708           ``axi_rdata[11]``
+south     M5     85         249.948           ``axi_wstrb[2]``
+south     M5     86         250.188           ``axi_wdata[6]``
+south     M5     87         250.428           ``axi_rdata[1]``
+south     M5     88         250.668           ``axi_rdata[22]``
+south     M5     89         250.908           ``axi_rdata[25]``
+south     M5     90         251.148           ``axi_araddr[3]``
+south     M5     91         251.388           ``axi_rdata[30]``
+south     M5     92         251.628           ``axi_rdata[4]``
+south     M5     93         251.868           ``axi_rdata[7]``
+south     M5     94         252.108           ``axi_rready``
+south     M5     95         252.348           ``axi_rvalid``
+south     M5     96         252.588           ``axi_wdata[11]``
+south     M5     97         252.828           ``axi_wdata[15]``
+south     M5     98         253.068           ``axi_wdata[19]``
+south     M5     99         253.308           ``axi_wdata[22]``
+south     M5     100        253.548           ``axi_wdata[26]``
+south     M5     101        253.788           ``axi_wdata[2]``
+south     M5     102        254.028           ``axi_wdata[4]``
+south     M5     103        254.268           ``axi_wdata[8]``
+south     M5     104        254.508           ``axi_wstrb[1]``
+south     M5     105        254.748           ``axi_araddr[11]``
+south     M5     106        254.988           ``axi_araddr[5]``
+south     M5     107        255.228           ``axi_araddr[9]``
+south     M5     108        255.468           ``axi_arvalid``
+south     M5     109        255.708           ``axi_awaddr[5]``
+south     M5     110        255.948           ``axi_awaddr[11]``
+south     M5     111        256.188           ``axi_bresp[0]``
+south     M5     112        256.428           ``axi_rdata[10]``
+south     M5     113        256.668           ``axi_rdata[14]``
+south     M5     114        256.908           ``axi_rdata[18]``
+south     M5     115        257.148           ``axi_rdata[23]``
+south     M5     116        257.388           ``axi_wdata[30]``
+south     M5     117        257.628           ``axi_araddr[8]``
+south     M5     118        257.868           ``axi_awaddr[9]``
+south     M5     119        258.108           ``axi_rdata[0]``
+south     M5     120        258.348           ``axi_rdata[17]``
+south     M5     121        258.588           ``axi_rdata[3]``
+south     M5     122        258.828           ``axi_araddr[2]``
+south     M5     123        259.068           ``axi_rdata[28]``
+south     M5     124        259.308           ``axi_wdata[3]``
+south     M5     125        259.548           ``axi_araddr[10]``
+south     M5     126-127    259.788-260.028   ``axi_araddr[0:1]``
+south     M5     128-129    260.268-260.508   ``axi_awaddr[0:1]``
+========  =====  =========  ================  ==========================
+
+
 3 Resets
 ========
 

@@ -167,12 +167,19 @@ read-during-write data is undefined.
 --------------------
 
 The read port of a bank serves the increments first. The allocator and
-firmware reads take the free cycles, in turn. The increment pipeline cannot
-stall, so a requester that has waited four cycles reserves the cycle two
-cycles ahead. The bank then blocks the issue slot of every engine whose
-result would land in that cycle, and the engine's queue absorbs the delay.
-No increment is ever displaced. Allocator reads of the last region start two
-cycles after the flip, when every increment bound to it has been written.
+firmware reads take the free cycles in turn. Where both wait for the same
+free cycle, it goes to the requester that the bank did not serve last. The
+increment pipeline cannot stall, so a requester that has waited four cycles
+reserves the cycle two cycles ahead, and that cycle goes to it whatever the
+turn. The bank then blocks the issue slot of every engine whose result would
+land in that cycle, and the engine's queue absorbs the delay. No increment
+is ever displaced. Allocator reads of the last region start two cycles after
+the flip, when every increment bound to it has been written.
+
+In a bank that receives no increments, a firmware read therefore waits for
+at most one allocator read and samples the bank at most one core cycle later
+than in an idle bank. A count read made during an allocation then takes at
+most one register cycle longer than in an idle block.
 
 4 Clocks, resets and modes
 ==========================
@@ -237,7 +244,7 @@ flip-flop.
 4.3 Modes
 ---------
 
-The three modes below are timed separately, each with its own SDC.
+The four modes below are timed separately, each with its own SDC.
 
 ========  ==========================================  =========================
 Mode      Settings                                    Clocks
@@ -248,7 +255,14 @@ shift     ``test_mode`` 1, ``scan_en`` 1              ``core_clk`` 10 ns on
                                                       every flip-flop
 bist      ``test_mode`` 0, ``scan_en`` 0, collars in  ``core_clk`` 1.25 ns,
           test position                               ``reg_clk`` 2.5 ns
+capture   ``test_mode`` 1, ``scan_en`` 0              ``core_clk`` 10 ns on
+                                                      every flip-flop
 ========  ==========================================  =========================
+
+Capture is for stuck-at patterns only. With ``test_mode`` high the clock
+mux in the divider feeds ``clk`` to the register domain and the clock gates
+are held open, so at speed the register block would run undivided. At-speed
+capture is therefore not offered.
 
 5 Ports
 =======
@@ -319,6 +333,13 @@ first synthesis gave about 6,100 um2 of cells, and the core is 304.56 x
 203.04 um inside a die of 313.20 x 211.68 um (run r05). The macro field
 needs at least 192 um of core height.
 
+The outline is frozen at these dimensions. The floorplan takes the die and
+core as fixed numbers, so a later netlist cannot move them, and the
+starting utilization is a measured figure. The pins are frozen with it.
+One table gives every pin's edge, layer, position and order, the floorplan
+places each pin from it, and the abstract carries the same order (see
+*Bussum-UMON ports and registers*, section 2.6).
+
 7.2 Macro field
 ---------------
 
@@ -362,15 +383,31 @@ spacing (the kit's width table allows no double width there), from the pin
 to a root at the centre of the macro field (about 70 ps). Below the
 root the tree builder builds and balances the rest, with the gated nets
 listed, and the macro clock pins are hung on the register tree so that
-macros and flip-flops are balanced. The neighbours balance to the insertion
-figure, so the tree lands at 330 to 350 ps at the slow corner. The register
+macros and flip-flops are balanced. The register
 clock divider sits in the east strip and is tapped from the trunk about
-120 ps ahead of the core leaves, so that the register clock lands at 400 to
-420 ps. Where a tree comes out early, delay buffers at its root bring it to
-the middle of its window: for the core tree between the divider's tap and
-the second trunk buffer, for the register clock right after the divider's
-output buffer, with the last buffer of each chain sized to the aim. Skew
-across the core domain, macros included, stays within 80 ps.
+120 ps ahead of the core leaves.
+
+The cap binds every sink. No core sink, the far tag macros included, may
+arrive later than 350 ps, and no register clock sink later than 420 ps, at
+the slow corner (the mean of early and late arrival, so without the
+analysis derate). The neighbours balance to the mean arrival at the port
+registers, which lands at 330 to 350 ps for the core tree and 400 to 420 ps
+for the register clock. Skew across the core domain, macros included, stays
+within 80 ps. The project's own target script measures the latest sink and
+the port registers' mean of each tree, and the skew over all sinks, on the
+extraction.
+
+The core tree has no delay at its root, because root delay moves every
+sink and the far engines come out about 30 ps after the port registers.
+Instead, leaves that carry port registers get delay buffers ahead of their
+drivers until the port registers reach the middle of the window, while each
+such leaf stays under the cap. The macro clock pins hang on the input net
+of their nearest leaf driver and keep their place, so no macro is clocked
+ahead of the stage registers that drive it. Where the latest sink is still
+over its aim, the tree buffers above it are upsized, which moves its whole
+branch. The register tree is compact, so it is brought to the middle of its
+window by delay buffers right after the divider's output buffer, with the
+last buffer sized to the aim.
 
 9 Power grid
 ============
@@ -393,6 +430,19 @@ and swapped to ``SDFH`` cells. The reset synchronizers are the only
 flip-flops outside the chains. In shift mode the register domain shifts on
 ``clk``, and a chain crosses between the two clock trees only through a
 lockup latch.
+
+Capture (``test_mode`` high, ``scan_en`` low) is stuck-at only and runs at
+the shift period, because the register domain then takes ``clk`` undivided
+and would run at twice its functional rate. The project's scan check runs a
+capture test on the final netlist beside the shift test. A pseudo-random
+state is shifted into all eight chains, one ``clk`` edge is given in
+capture mode with both resets released, and the chains are unloaded. The
+unloaded bits must equal the state that the synthesised netlist reaches
+from the same state in one edge of the same mode, with the same primary
+inputs and the same macro read data. The primary outputs before the edge
+and the inputs of all 20 macros at the edge are compared as well. The macro
+contents, the reset synchronizers and the lockup latches are not compared,
+and the test is a zero-delay simulation, so it checks function, not timing.
 
 10.2 Memory test
 ----------------

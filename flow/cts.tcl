@@ -447,35 +447,77 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # ------------------------------------------------------------------------------
-# Root delay
+# Insertion aims
 # ------------------------------------------------------------------------------
 
-# The neighbours balance to the insertion figure, so each tree is brought
-# up to the middle of its window by delay buffers at its root: the core tree
-# behind the register clock tap, ahead of the second trunk buffer, and the
-# register tree right behind the divider's output buffer. Both are judged
-# at the port registers, on the late arrival divided by the 5% late derate
-# plus the estimate's offset from the extraction.
+# Every sink must arrive under its tree's cap, and the port registers land
+# in the window below it, since the neighbours balance to their mean. All
+# figures here are late arrivals divided by the 5% late derate, on the
+# placement estimate. They exceed the middle of the early and late arrival
+# at the slow corner, which the target script measures on the extraction,
+# by late_mid_gap_ps (r12: 5.8 ps core, 7.9 ps register clock) plus the
+# estimate's offset from the extraction.
 source [file join [file dirname [info script]] .. scripts clock_report.tcl]
 set port_cells [port_register_cells]
+set late_mid_gap_ps {core_clk 6 reg_clk 8}
 
-proc port_register_insertion {clock} {
-  estimate_parasitics -placement
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock_pins] {
+proc estimate_offset {clock} {
+  return [expr {[dict get $::clock_estimate_offset_ps $clock] + [dict get $::late_mid_gap_ps $clock]}]
+}
+
+# {database pin {late arrival over the derate, port register}} for one clock
+proc clock_sink_arrivals {clock {estimate 1}} {
+  if {$estimate} { estimate_parasitics -placement }
+  set pins [all_registers -clock_pins]
+  foreach master $::macro_masters {
+    foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+      lappend pins {*}[get_pins -of_objects $cell -filter "is_clock"]
+    }
+  }
+  set arrivals [dict create]
+  foreach pin $pins {
     if {[string match u_clk_div.* [get_full_name $pin]]} continue
-    if {![dict exists $::port_cells [get_full_name [get_cells -of_objects $pin]]]} continue
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1 || [get_full_name [lindex $clocks 0]] ne $clock} continue
     set late [get_property $pin arrival_max_rise]
     if {$late eq "" || $late > 1e20} continue
-    set sum [expr {$sum + $late / 1.05}]
+    set port [dict exists $::port_cells [get_full_name [get_cells -of_objects $pin]]]
+    dict set arrivals [sta::sta_to_db_pin $pin] [list [expr {$late / 1.05}] $port]
+  }
+  return $arrivals
+}
+
+proc port_register_insertion {clock {estimate 1}} {
+  set sum 0.0
+  set count 0
+  dict for {iterm entry} [clock_sink_arrivals $clock $estimate] {
+    lassign $entry time port
+    if {!$port} continue
+    set sum [expr {$sum + $time}]
     incr count
   }
   if {!$count} { error "no port registers on $clock" }
   return [expr {$sum / $count}]
 }
+
+proc latest_sink {arrivals} {
+  set latest 0.0
+  set pin ""
+  dict for {iterm entry} $arrivals {
+    if {[lindex $entry 0] > $latest} { set latest [lindex $entry 0]; set pin $iterm }
+  }
+  return [list $latest $pin]
+}
+
+# The estimate read the port registers 40.1 ps (r11) to 48.8 ps (r13) later
+# than the extraction, the latest sink 4.7 ps more (r14), and the late
+# arrival over the derate 4.3 ps above the middle of early and late (r15
+# trial). The aims hold at either end of that range: the latest sink stays
+# 1 ps under the cap with the smaller offset, and the port registers 5 ps
+# over the floor with the larger one.
+set core_latest_aim [expr {$core_insertion_cap_ps - 1 + 40.1 + 4.7 + 4.3}]
+set core_port_aim   [expr {$core_insertion_floor_ps + 5 + 48.8 + 4.3}]
+puts [format "core tree aims on the estimate: latest sink %.1f ps, port registers %.1f ps" $core_latest_aim $core_port_aim]
 
 # One delay buffer between a net and all its loads, at their centre
 proc insert_root_delay {net name master} {
@@ -498,6 +540,25 @@ proc insert_root_delay {net name master} {
   return $output
 }
 
+# Coarse buffers go in while the shortfall is over one coarse step, then the
+# delay buffers of the branch balancing (about 16 ps) while it is over half
+# of one. The window is 20 ps wide and a step 16 to 19 ps, so the last
+# buffer then takes the size and flavour that brings the insertion nearest
+# the aim (on r14's first try the steps alone left the register tree 8 ps
+# under).
+set root_trim_masters {}
+foreach size {BUFx2 BUFx3 BUFx4} {
+  foreach flavour {SL L R} { lappend root_trim_masters ${size}_ASAP7_75t_$flavour }
+}
+
+# ------------------------------------------------------------------------------
+# Core root delay
+# ------------------------------------------------------------------------------
+
+# Without root delay the whole core tree came out about 15 ps early (r15
+# trial), far engines included. Delay between the register clock tap and
+# the second trunk buffer moves every core sink, so it is aimed at the
+# latest sink, not at the port registers.
 set core_delay_net [odb::dbNet_create $block clock_core_root]
 $core_delay_net setSigType CLOCK
 set second_trunk [[$block findInst clock_trunk_1] findITerm A]
@@ -509,25 +570,170 @@ set core_delay_driver [odb::dbInst_create $block [$db findMaster $root_delay_buf
 $core_delay_driver setLocation {*}[[$block findInst clock_trunk_1] getLocation]
 $core_delay_driver setPlacementStatus PLACED
 
-# This session holds both corners, so the early arrival here is the fast
-# corner's and the figure is taken from the late one. On the first tree
-# with root delay (r12), the late arrival divided by 1.05 read 5.8 ps
-# (core) and 7.9 ps (register clock) above the middle of the early and late
-# arrivals at the slow corner alone, which the target script measures.
-set late_mid_gap_ps {core_clk 6 reg_clk 8}
-
-# Coarse buffers go in while the shortfall is over one coarse step, then the
-# delay buffers of the branch balancing (about 16 ps) while it is over half
-# of one.
-# The window is 20 ps wide and a step 16 to 19 ps, so the last buffer of
-# each chain then takes the size and flavour that brings the insertion
-# nearest the aim (on r14's first try the steps alone left the core tree
-# 5 ps over its aim and the register tree 8 ps under).
-set root_trim_masters {}
-foreach size {BUFx2 BUFx3 BUFx4} {
-  foreach flavour {SL L R} { lappend root_trim_masters ${size}_ASAP7_75t_$flavour }
+# A swap drops the estimate of the nets on the cell, so every trial is
+# estimated again.
+proc core_latest {} { return [lindex [latest_sink [clock_sink_arrivals core_clk]] 0] }
+proc trim_core_root {inst aim masters} {
+  set best [[$inst getMaster] getName]
+  set best_latest [core_latest]
+  foreach name $masters {
+    if {![$inst swapMaster [[ord::get_db] findMaster $name]]} continue
+    set latest [core_latest]
+    if {($latest <= $aim && ($best_latest > $aim || $latest > $best_latest)) || ($best_latest > $aim && $latest < $best_latest)} {
+      set best $name
+      set best_latest $latest
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  puts [format "core root delay trim: %s as %s, latest %.1f ps against %.1f ps on the estimate" \
+    [$inst getName] $best [core_latest] $aim]
 }
 
+# The root buffer alone added 38 ps as a BUFx4 RVT (r15 trial), so it is
+# sized first, then delay buffers follow while a whole step fits.
+trim_core_root $core_delay_driver $core_latest_aim {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set net $core_delay_net
+set last ""
+for {set step 0} {$step <= $root_delay_max} {incr step} {
+  set latest [core_latest]
+  puts [format "core root delay step %d: latest %.1f ps against %.1f ps on the estimate" $step $latest $core_latest_aim]
+  if {$core_latest_aim - $latest < $delay_buffer_ps} break
+  set net [insert_root_delay $net clock_root_delay_core_clk_$step $delay_buffer]
+  set last [[$net getFirstOutput] getInst]
+}
+if {$last ne ""} { trim_core_root $last $core_latest_aim $root_trim_masters }
+
+# ------------------------------------------------------------------------------
+# Far branches
+# ------------------------------------------------------------------------------
+
+# The engines at the far west end of the macro field come out latest, macro
+# clock pins and stage registers together. Where the root delay leaves the
+# latest sink over its aim, the tree buffers above it, leaf drivers aside,
+# are upsized one at a time while that lowers the latest arrival, so the
+# branch speeds up as a whole and no macro is clocked ahead of the stage
+# registers that drive it. On the r15 trial, with estimates skipped after a
+# swap, every trial looked faster and the tree came out 5 ps later.
+set upsize_masters {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+proc branch_ancestors {iterm} {
+  set ancestors {}
+  set net [$iterm getNet]
+  set first 1
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match clock_trunk* [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} break
+    if {!$first} { lappend ancestors $inst }
+    set first 0
+    set net [[$inst findITerm A] getNet]
+  }
+  return $ancestors
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  lassign [latest_sink [clock_sink_arrivals core_clk]] latest pin
+  puts [format "far branch round %d: latest %.1f ps against %.1f ps on the estimate, %s" $round $latest \
+    $core_latest_aim [[$pin getInst] getName]]
+  if {$latest <= $core_latest_aim} break
+  set best ""
+  set best_latest $latest
+  foreach inst [branch_ancestors $pin] {
+    set original [[$inst getMaster] getName]
+    set index [lsearch $upsize_masters $original]
+    if {$index < 0 || $index == [llength $upsize_masters] - 1} continue
+    set larger [lindex $upsize_masters [expr {$index + 1}]]
+    $inst swapMaster [$db findMaster $larger]
+    set trial [lindex [latest_sink [clock_sink_arrivals core_clk]] 0]
+    $inst swapMaster [$db findMaster $original]
+    if {$trial < $best_latest - 0.5} { set best [list $inst $larger]; set best_latest $trial }
+  }
+  if {$best eq ""} { puts "far branch: no upsizing lowers the latest sink"; break }
+  lassign $best inst larger
+  $inst swapMaster [$db findMaster $larger]
+  puts [format "far branch round %d: %s as %s, latest %.1f ps" $round [$inst getName] $larger $best_latest]
+}
+
+# ------------------------------------------------------------------------------
+# Port register leaves
+# ------------------------------------------------------------------------------
+
+# Root delay cannot bring the port registers up without the far engines, so
+# leaves that carry port registers get delay buffers ahead of their driver,
+# one a round, until their port registers reach the aim, as long as the
+# leaf's latest sink stays under the cap. Macro clock pins hang on
+# the leaf driver's input net and keep their place.
+# A delay buffer stacked ahead of a leaf driver adds about 21 ps once it
+# is legalized (r15 trial), more than in the branch balancing. On a leaf
+# that also drives other registers, the port registers alone are moved
+# behind a buffer of their own, so the rest of the leaf keeps its place.
+set port_delay_ps 21.0
+
+proc split_port_sinks {iterms name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::delay_buffer] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[lindex $iterms 0] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation {*}[centre_of $iterms]
+  $buffer setPlacementStatus PLACED
+}
+for {set round 0} {$round < 6} {incr round} {
+  set arrivals [clock_sink_arrivals core_clk]
+  set leaves [dict create]
+  set port_pins [dict create]
+  dict for {iterm entry} $arrivals {
+    lassign $entry time port
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    dict lappend leaves $leaf $entry
+    if {$port} { dict lappend port_pins $leaf $iterm }
+  }
+  set delayed 0
+  dict for {leaf entries} $leaves {
+    set master [[$leaf getMaster] getName]
+    set input [expr {[regexp {^BUF} $master] ? "A" : [regexp {^ICG} $master] ? "CLK" : ""}]
+    if {$input eq ""} continue
+    set port_times {}
+    set times {}
+    foreach entry $entries {
+      lappend times [lindex $entry 0]
+      if {[lindex $entry 1]} { lappend port_times [lindex $entry 0] }
+    }
+    if {![llength $port_times]} continue
+    set port_mean [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}]
+    if {$port_mean >= $core_port_aim - $port_delay_ps / 2.0} continue
+    if {[llength $port_times] == [llength $times]} {
+      if {[tcl::mathfunc::max {*}$times] + $port_delay_ps > $core_latest_aim} continue
+      insert_delay [$leaf findITerm $input] clock_port_delay_${round}_$delayed
+    } else {
+      if {[tcl::mathfunc::max {*}$port_times] + $port_delay_ps > $core_latest_aim} continue
+      split_port_sinks [dict get $port_pins $leaf] clock_port_delay_${round}_$delayed
+    }
+    incr delayed
+  }
+  if {$delayed} { detailed_placement }
+  puts [format "port leaves round %d: port registers %.1f ps against %.1f ps on the estimate, %d leaves delayed" \
+    $round [port_register_insertion core_clk] $core_port_aim $delayed]
+  if {!$delayed} break
+}
+lassign [latest_sink [clock_sink_arrivals core_clk]] latest pin
+puts [format "core tree: port registers %.1f ps, latest sink %.1f ps (%s) on the estimate" \
+  [port_register_insertion core_clk] $latest [[$pin getInst] getName]]
+
+# ------------------------------------------------------------------------------
+# Register clock root delay
+# ------------------------------------------------------------------------------
+
+# The register tree is compact (8 ps of skew on r14), so it is brought up
+# to its window by delay buffers right behind the divider's output buffer.
 proc trim_root_delay {clock inst aim} {
   set best [[$inst getMaster] getName]
   set best_error [expr {abs([port_register_insertion $clock] - $aim)}]
@@ -544,34 +750,39 @@ proc trim_root_delay {clock inst aim} {
     [$inst getName] $best [port_register_insertion $clock] $aim]
 }
 
-set root_nets [dict create core_clk $core_delay_net reg_clk $reg_clock_net]
-foreach clock {core_clk reg_clk} target [list $core_insertion_target_ps $reg_insertion_target_ps] {
-  set aim [expr {$target + [dict get $clock_estimate_offset_ps $clock] + [dict get $late_mid_gap_ps $clock]}]
-  set net [dict get $root_nets $clock]
-  set last [expr {$clock eq "core_clk" ? $core_delay_driver : ""}]
-  set master $root_delay_buffer
-  set step_ps 30.0
-  set previous ""
-  for {set step 0} {$step <= $root_delay_max} {incr step} {
-    set insertion [port_register_insertion $clock]
-    if {$previous ne ""} { set step_ps [expr {$insertion - $previous}] }
-    puts [format "root delay %-8s step %d: %.1f ps against %.1f ps on the estimate" $clock $step $insertion $aim]
-    set previous $insertion
-    set shortfall [expr {$aim - $insertion}]
-    if {$master eq $root_delay_buffer && $shortfall <= $step_ps} {
-      set master $delay_buffer
-      set step_ps $delay_buffer_ps
-    }
-    if {$shortfall <= $step_ps / 2.0} break
-    if {$step == $root_delay_max} { puts "root delay $clock: $root_delay_max buffers were not enough"; break }
-    set net [insert_root_delay $net clock_root_delay_${clock}_$step $master]
-    set last [[$net getFirstOutput] getInst]
+set aim [expr {$reg_insertion_target_ps + [estimate_offset reg_clk]}]
+set net $reg_clock_net
+set last ""
+set master $root_delay_buffer
+set step_ps 30.0
+set previous ""
+for {set step 0} {$step <= $root_delay_max} {incr step} {
+  set insertion [port_register_insertion reg_clk]
+  if {$previous ne ""} { set step_ps [expr {$insertion - $previous}] }
+  puts [format "root delay %-8s step %d: %.1f ps against %.1f ps on the estimate" reg_clk $step $insertion $aim]
+  set previous $insertion
+  set shortfall [expr {$aim - $insertion}]
+  if {$master eq $root_delay_buffer && $shortfall <= $step_ps} {
+    set master $delay_buffer
+    set step_ps $delay_buffer_ps
   }
-  if {$last eq ""} {
-    puts "root delay $clock: no buffer to trim"
-  } else {
-    trim_root_delay $clock $last $aim
-  }
+  if {$shortfall <= $step_ps / 2.0} break
+  if {$step == $root_delay_max} { puts "root delay reg_clk: $root_delay_max buffers were not enough"; break }
+  set net [insert_root_delay $net clock_root_delay_reg_clk_$step $master]
+  set last [[$net getFirstOutput] getInst]
+}
+if {$last eq ""} {
+  puts "root delay reg_clk: no buffer to trim"
+} else {
+  trim_root_delay reg_clk $last $aim
+}
+
+if {[info exists ::env(CTS_TREE_ONLY)]} {
+  detailed_placement
+  estimate_parasitics -placement
+  write_clock_report $build_dir/reports/tree_only_clock.rpt
+  write_db $build_dir/5_tree_only.odb
+  exit
 }
 
 # ------------------------------------------------------------------------------

@@ -11,6 +11,11 @@ stage_start eco_${mode}_$round
 load_corner_libraries
 read_db $::env(ECO_INPUT).odb
 set ::clock_tree_built 1
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read, so the extraction is read
+# first, as sign-off does.
+foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_INPUT).spef }
 read_sdc constraints/umon_$mode.sdc
 set_propagated_clock [all_clocks]
 set_parasitic_layers

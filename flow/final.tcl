@@ -9,8 +9,6 @@ stage_start final
 load_corner_libraries
 read_db $build_dir/6_eco.odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 set_parasitic_layers
 
 # ------------------------------------------------------------------------------
@@ -34,6 +32,13 @@ write_verilog -remove_cells [list TAPCELL* FILLER*] $build_dir/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/6_final.spef
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/6_final.spef }
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read, so they follow the
+# extraction, which is read again after them as sign-off does.
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/6_final.spef }
 
 set reports $build_dir/reports

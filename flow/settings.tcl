@@ -128,11 +128,13 @@ set reg_insertion_target_ps  410
 # port registers came out earlier on the extraction than at the tree stage
 # by 40.1 ps (core) and 36.7 ps (register clock) on r11, most of it on the
 # trunk (29.6 ps to its last buffer), and by 48.8 ps and 46.0 ps on r13,
-# whose trees carry the root delay. The root delay aims that much higher on
-# the estimate, by the r13 figures.
-set clock_estimate_offset_ps {core_clk 49 reg_clk 46}
+# whose trees both carried root delay. The core tree has no root delay
+# since r15, so it takes the middle of the two, which puts the port
+# registers inside their window with either.
+set clock_estimate_offset_ps {core_clk 45 reg_clk 46}
 set root_delay_buffer     BUFx4_ASAP7_75t_R
 set root_delay_max        16
+
 set core_skew_cap_ps      80
 set trunk_buffer          BUFx12f_ASAP7_75t_SL
 
@@ -164,6 +166,7 @@ set hold_buffer_cap_pct   10
 # uncertainty replaces the clock's 38 ps, so both are added.
 set macro_margin_ps       60
 set setup_uncertainty_ps  38
+set hold_uncertainty_ps   10
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -232,7 +235,12 @@ proc set_macro_margin {} {
     }
   }
   set pins [concat $pins [dict values $capture]]
+
+  # A pin's uncertainty replaces the clock's for hold as well, so these pins
+  # get the constraints' hold uncertainty back. Without it the macro paths
+  # read 10 ps of hold too many (r14: 12.3 ps in the ECO, 2.3 at sign-off).
   set_clock_uncertainty -setup $uncertainty $pins
+  set_clock_uncertainty -hold $::hold_uncertainty_ps $pins
   puts "macro margin: $uncertainty ps setup uncertainty on [llength $pins] clock pins"
   set ::macro_margin_pins $pins
 }

@@ -38,17 +38,19 @@ proc clock_of_pin {pin} {
   return [get_full_name [lindex $clocks 0]]
 }
 
-# Port registers: first flops after inputs and last flops before outputs,
-# as a dict keyed by cell name
+# Port registers: first flops after functional inputs and last flops before
+# functional outputs, as a dict keyed by cell name. The scan ports reach the
+# ends of the chains, which stand anywhere in the block, so they are left out.
 proc port_register_cells {} {
   set data_ports [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] \
-    {^(clk|core_rst_n|reg_rst_n|test_mode|scan_en)$}]
+    {^(clk|core_rst_n|reg_rst_n|test_mode|scan_en|scan_in.*)$}]
   set port_cells {}
   foreach path [find_timing_paths -path_delay max -from [get_ports $data_ports] \
                   -group_path_count 100000 -endpoint_path_count 1] {
     dict set port_cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
   }
-  foreach path [find_timing_paths -path_delay max -to [all_outputs] \
+  set data_outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_full_name $port}] {^scan_out}]
+  foreach path [find_timing_paths -path_delay max -to [get_ports $data_outputs] \
                   -group_path_count 100000 -endpoint_path_count 1] {
     set start [get_property $path startpoint]
     if {[get_property $start is_port]} continue
