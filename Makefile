@@ -25,7 +25,7 @@ LOGS      := $(BUILD_DIR)/logs
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place cts route eco final gds flow-ci checks check-floorplan ci ci-function ci-early own-checks own-checks-bad views \
-        check-floorplan-bad early picture route-picture targets targets-bad signoff clean FORCE
+        handoff handoff-update views-check views-check-bad check-floorplan-bad early picture route-picture targets targets-bad signoff clean FORCE
 
 all: gds
 
@@ -155,12 +155,18 @@ $(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$${PYTHON_EXE:-$(PYTHON)} $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD_DIR) --use-relative-paths
 
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt
+# def2stream stamps the time of writing into the library and every structure,
+# so the merged stream is written once more with those dates zeroed. The
+# same layout then always gives the same bytes.
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt scripts/handoff_gds.py
 	@echo "klayout def2stream -> $(LOGS)/gds.log"
 	@GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) \
 	  -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
-	  -rd out_file=$(BUILD_DIR)/6_final.partial.gds -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -rd out_file=$(BUILD_DIR)/6_final.dated.gds -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@$(KLAYOUT) -zz -rd in_file=$(BUILD_DIR)/6_final.dated.gds -rd out_file=$(BUILD_DIR)/6_final.partial.gds \
+	  -r scripts/handoff_gds.py >> $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@rm $(BUILD_DIR)/6_final.dated.gds
 	@mv $(BUILD_DIR)/6_final.partial.gds $@
 	@ls -l $@
 
@@ -186,18 +192,53 @@ targets-bad: $(BUILD_DIR)/4_place.odb
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# Abstract LEF and a Liberty view a corner, each corner in its own session.
-# The GDS, netlist and SPEF come from the final stage, the SDC from
-# constraints/.
-VIEW_CORNERS := SS TT FF
+# The set goes to $(BUILD_DIR)/handoff: Liberty views of each mode and
+# corner, the abstract LEF, a stand-alone SDC a mode, the scan description,
+# the pin table, the GDS, netlist and SPEF, and a manifest of checksums.
+# views builds the small views alone. handoff-update copies the small views
+# and the manifest into handoff/ for committing.
+HANDOFF_DIR   := $(BUILD_DIR)/handoff
+HANDOFF_RUN   ?=
+HANDOFF_FILES := umon.lef umon_pins.csv umon_scan.stil manifest.txt \
+                 $(foreach mode,func shift capture bist,umon_$(mode).sdc) \
+                 $(foreach view,func_ss func_tt func_ff shift_ss shift_ff capture_ss capture_ff,umon_$(view).lib)
 
 views: $(BUILD_DIR)/6_final.gds
-	@for corner in $(VIEW_CORNERS); do \
-	  echo "openroad flow/views.tcl ($$corner) -> $(LOGS)/views_$$corner.log"; \
-	  VIEW_CORNER=$$corner $(OPENROAD) -no_init -exit flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	scripts/handoff.sh --views
+
+handoff: $(BUILD_DIR)/6_final.gds
+	scripts/handoff.sh --run "$(HANDOFF_RUN)"
+
+handoff-update:
+	@for file in $(HANDOFF_FILES); do \
+	  [ -s $(HANDOFF_DIR)/$$file ] || { echo "$(HANDOFF_DIR)/$$file not found; run make handoff" >&2; exit 1; }; \
 	done
-	@ls -l $(BUILD_DIR)/umon.lef $(BUILD_DIR)/umon_*.lib $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final.gds
+	@mkdir -p handoff
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) handoff/
+
+# The committed views as a chip top reads them, against the flat timing of
+# the final layout. The bad twin runs the check on a LEF with a pin moved
+# and on a slow functional view written with the port driving cell. It
+# passes only if each fails for its own fault.
+VIEWS_BAD := moved-pin:FAIL.pin.smp0_valid driven-view:FAIL.func.SS:.*beyond
+
+views-check:
+	scripts/views_check.sh --views handoff
+
+views-check-bad:
+	@status=0; \
+	  for entry in $(VIEWS_BAD); do \
+	    fault=$${entry%%:*}; expected=$${entry#*:}; \
+	    log=$(LOGS)/views_check_$$fault.log; \
+	    if scripts/views_check.sh --views handoff --only func:SS --bad $$fault > $$log 2>&1; then \
+	      echo "views check passed the $$fault fault" >&2; status=1; \
+	    elif grep -E "$$expected" $$log | head -3 | grep .; then \
+	      echo "views check rejected the $$fault fault as it should"; \
+	    else \
+	      tail -5 $$log; echo "views check failed on $$fault for another reason" >&2; status=1; \
+	    fi; \
+	  done; \
+	  exit $$status
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -224,6 +265,7 @@ own-checks: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/1_synth.odb
 # Each own check on a deliberately bad input, which must fail.
 own-checks-bad: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/1_synth.odb
 	! scripts/scan_shift.sh --db $(BUILD_DIR)/4_place.odb --cut 4:200
+	scripts/scan_shift.sh --db $(BUILD_DIR)/6_final.odb --break-capture u_rst_ctrl.reg_live_reg 2>&1 | tee /dev/stderr | grep "^SCAN CAPTURE FAIL: [1-9][0-9]* chains" >/dev/null
 	! scripts/xcheck.sh rtl --break-reset
 	! scripts/xcheck.sh netlist --netlist $(BUILD_DIR)/1_synth.v --break-reset
 

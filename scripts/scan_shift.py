@@ -151,6 +151,7 @@ def trace_chain(chain, instances, drivers, aliases):
     source = f"scan_in[{chain}]"
     net = aliases.get(f"scan_out[{chain}]", f"scan_out[{chain}]")
     flops = []
+    downstream = []
     lockups = 0
     inversions = 0
     visited = set()
@@ -164,6 +165,7 @@ def trace_chain(chain, instances, drivers, aliases):
         cell, pins = instances[name]
         if cell.startswith("SDF") and pin == "QN":
             flops.append(name)
+            downstream.append(inversions)
             inversions += 1
             net = pins.get("SI", [None])[0]
         elif cell.startswith("DLL") and pin == "Q":
@@ -179,7 +181,8 @@ def trace_chain(chain, instances, drivers, aliases):
         if net is None:
             raise NetlistError(f"chain {chain}: scan input of {name} is open, after {len(flops) - 1} flops from scan_out")
     flops.reverse()
-    return flops, lockups, inversions
+    downstream.reverse()
+    return flops, downstream, lockups, inversions
 
 
 # ------------------------------------------------------------------------------
@@ -211,6 +214,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("report")
     parser.add_argument("plusargs")
+    parser.add_argument("--order", help="chain order for the capture simulation")
     arguments = parser.parse_args()
 
     report = read_report(arguments.report)
@@ -220,11 +224,12 @@ def main():
 
     failures = []
     chained = set()
+    order = []
     print(f"{'chain':<6} {'report':>7} {'traced':>7} {'core':>6} {'reg':>6} {'lockups':>8} {'inverted':>9}  result")
     for chain in range(CHAINS):
         expected = report[chain]
         try:
-            flops, lockups, inversions = trace_chain(chain, instances, drivers, aliases)
+            flops, downstream, lockups, inversions = trace_chain(chain, instances, drivers, aliases)
         except NetlistError as error:
             failures.append(str(error))
             print(f"{chain:<6} {expected['length']:>7} {'-':>7} {'-':>6} {'-':>6} {'-':>8} {'-':>9}  FAIL")
@@ -252,6 +257,10 @@ def main():
                 problems.append(f"{flop} scan enable is not scan_en")
                 break
         chained.update(flops)
+        for position, (flop, after) in enumerate(zip(flops, downstream), 1):
+            # Inversions from scan_in to the flop's state and from there,
+            # including its own QN, to scan_out.
+            order.append((chain, position, (inversions - after - 1) % 2, (after + 1) % 2, flop))
         failures.extend(f"chain {chain}: {problem}" for problem in problems)
         inverted = "yes" if inversions % 2 else "no"
         print(f"{chain:<6} {expected['length']:>7} {len(flops):>7} {core:>6} {reg:>6} {lockups:>8} {inverted:>9}  "
@@ -266,6 +275,11 @@ def main():
     with open(arguments.plusargs, "w") as handle:
         for chain in range(CHAINS):
             handle.write(f"+chain_length_{chain}={report[chain]['length']}\n")
+
+    if arguments.order and not failures:
+        with open(arguments.order, "w") as handle:
+            for row in order:
+                handle.write(" ".join(map(str, row)) + "\n")
 
     for failure in failures:
         print(f"FAIL {failure}")

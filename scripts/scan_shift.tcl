@@ -11,6 +11,31 @@ set block [ord::get_db_block]
 # Deliberate cut
 # ------------------------------------------------------------------------------
 
+# The next scan input or lockup latch on a net, also behind the input,
+# hold and repair buffers and inverters that the flow puts in a chain
+proc next_scan_pin {start} {
+  set found {}
+  set nets [list $start]
+  for {set depth 0} {$depth < 16 && [llength $nets] && ![llength $found]} {incr depth} {
+    set following {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        set pin    [[$iterm getMTerm] getName]
+        if {[string match SDF* $master] && $pin eq "SI"} { lappend found $iterm }
+        if {[string match DLL* $master] && $pin eq "D"} { lappend found $iterm }
+        if {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+          set output [[$iterm getInst] findITerm Y]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend following [$output getNet] }
+        }
+      }
+    }
+    set nets $following
+  }
+  if {[llength $found] > 1} { error "[$start getName] reaches [llength $found] scan inputs" }
+  return [lindex $found 0]
+}
+
 # SCAN_CUT=chain:position leaves the scan input of that flop open, counted
 # from scan_in, so the check can be seen to fail on a broken chain. The
 # database on disk is not changed.
@@ -21,13 +46,7 @@ if {[info exists ::env(SCAN_CUT)] && $::env(SCAN_CUT) ne ""} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set target ""
   for {set step 1} {$step <= $position} {incr step} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      set pin    [[$iterm getMTerm] getName]
-      if {[string match SDF* [$master getName]] && $pin eq "SI"} { set next $iterm }
-      if {[string match DLL* [$master getName]] && $pin eq "D"} { set next $iterm }
-    }
+    set next [next_scan_pin $net]
     if {$next eq ""} { error "chain $chain ends before position $position" }
     set inst [$next getInst]
     if {[string match DLL* [[$inst getMaster] getName]]} {
@@ -40,6 +59,30 @@ if {[info exists ::env(SCAN_CUT)] && $::env(SCAN_CUT) ne ""} {
   }
   puts "cut: scan input of [[$target getInst] getName] (chain $chain, flop $position) left open"
   $target disconnect
+}
+
+# ------------------------------------------------------------------------------
+# Deliberate capture fault
+# ------------------------------------------------------------------------------
+
+# SCAN_BREAK=instance ties the functional input of that flop low through a
+# new tie cell, so the capture test can be seen to fail. Shift is not
+# affected. The database escapes brackets inside a name, the netlist does
+# not, so either spelling is accepted.
+if {[info exists ::env(SCAN_BREAK)] && $::env(SCAN_BREAK) ne ""} {
+  set inst [$block findInst $::env(SCAN_BREAK)]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $::env(SCAN_BREAK)]]
+  }
+  if {$inst eq "NULL"} { error "no instance $::env(SCAN_BREAK)" }
+  if {![string match SDF* [[$inst getMaster] getName]]} { error "$::env(SCAN_BREAK) is not a scan flop" }
+  set data [$inst findITerm D]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] scan_break_tie]
+  set low [odb::dbNet_create $block scan_break_low]
+  [$tie findITerm L] connect $low
+  $data disconnect
+  $data connect $low
+  puts "break: functional input of $::env(SCAN_BREAK) tied low"
 }
 
 # ------------------------------------------------------------------------------

@@ -1,0 +1,154 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# handoff.sh
+# Hand-off set of the final layout
+# ==============================================================================
+
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BUILD_DIR:-build/umon}
+threads=${NUM_THREADS:-4}
+run=${HANDOFF_RUN:-}
+stage=all
+
+usage() {
+  echo "usage: $0 [--views] [--run NAME]" >&2
+  exit 2
+}
+
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --views) stage=views; shift ;;
+    --run)   run=${2:?}; shift 2 ;;
+    *)       usage ;;
+  esac
+done
+
+out=$build/handoff
+work=$out/work
+logs=$build/logs
+modes="func shift capture bist"
+views="func:SS func:TT func:FF shift:SS shift:FF capture:SS capture:FF"
+
+fail() {
+  echo "HANDOFF FAIL: $*" >&2
+  exit 1
+}
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+for tool in openroad python3 sha256sum timeout git; do
+  command -v "$tool" >/dev/null || fail "$tool not found"
+done
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+for file in "$build"/6_final.odb "$build"/6_final.spef "$build"/6_final.v "$build"/6_final.gds \
+            "$build"/reports/scan_chains.rpt flow/umon_pins.csv; do
+  [ -s "$file" ] || fail "$file not found"
+done
+for mode in $modes; do
+  [ -s constraints/umon_$mode.sdc ] || fail "constraints/umon_$mode.sdc not found"
+done
+mkdir -p "$work" "$logs"
+rm -f "$out"/*.lib "$out"/*.lef "$out"/*.sdc "$out"/*.stil "$out"/*.csv "$out"/manifest.txt "$out"/umon.{gds,v,spef} \
+      "$work"/*
+
+# One openroad session a job, at most $threads at a time. A job is a log
+# name followed by the session's environment settings, with no trailing
+# blank, because xargs -L joins such a line to the next.
+export BUILD_DIR=$build
+run_jobs() {
+  local script=$1
+  shift
+  printf '%s\n' "$@" | xargs -P "$threads" -L 1 sh -c '
+    log='"$logs"'/$1.log
+    script=$0
+    shift
+    echo "openroad $script ($*) -> $log"
+    env "$@" timeout 1800 openroad -no_init -exit "$script" > "$log" 2>&1 \
+      || { tail -20 "$log"; echo "failed: $script $*" >&2; exit 255; }
+  ' "$script" || fail "$script"
+}
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# Each mode's own constraints are read once a corner, as sign-off reads
+# them, to record the register arrivals behind their reference pins.
+jobs=()
+for mode in $modes; do
+  for corner in SS TT FF; do
+    jobs+=("handoff_arrival_${mode}_$corner HANDOFF_MODE=$mode HANDOFF_CORNER=$corner HANDOFF_ARRIVAL=$work/arrival_${mode}_$corner.txt")
+  done
+done
+run_jobs scripts/handoff_arrival.tcl "${jobs[@]}"
+python3 scripts/handoff_sdc.py --arrivals "$work" --out "$out" $modes | tee "$logs/handoff_sdc.log"
+
+# ------------------------------------------------------------------------------
+# Liberty and LEF
+# ------------------------------------------------------------------------------
+
+jobs=()
+for view in $views; do
+  mode=${view%:*}
+  corner=${view#*:}
+  lef=""
+  [ "$view" = func:SS ] && lef="VIEW_LEF=$out/umon.lef"
+  jobs+=("views_${mode}_$corner VIEW_MODE=$mode VIEW_CORNER=$corner${lef:+ $lef}")
+done
+run_jobs flow/views.tcl "${jobs[@]}"
+for view in $views; do
+  mode=${view%:*}
+  corner=$(echo "${view#*:}" | tr A-Z a-z)
+  [ -s "$out/umon_${mode}_$corner.lib" ] || fail "no Liberty view for $view"
+done
+[ -s "$out/umon.lef" ] || fail "no abstract LEF"
+
+# ------------------------------------------------------------------------------
+# Scan and pins
+# ------------------------------------------------------------------------------
+
+echo "openroad scripts/handoff_scan.tcl -> $logs/handoff_scan.log"
+HANDOFF_SCAN=$out/umon_scan.stil timeout 600 openroad -no_init -exit scripts/handoff_scan.tcl \
+  > "$logs/handoff_scan.log" 2>&1 || { tail -20 "$logs/handoff_scan.log"; fail "scan description"; }
+grep -E "^(chain|wrote)" "$logs/handoff_scan.log"
+
+{
+  echo "# Copied by make handoff from flow/umon_pins.csv. Do not edit."
+  cat flow/umon_pins.csv
+} > "$out/umon_pins.csv"
+[ "$stage" = views ] && { ls -l "$out"/umon*; exit 0; }
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+cp "$build/6_final.gds"  "$out/umon.gds"
+cp "$build/6_final.v"    "$out/umon.v"
+cp "$build/6_final.spef" "$out/umon.spef"
+
+# ------------------------------------------------------------------------------
+# Manifest
+# ------------------------------------------------------------------------------
+
+commit=$(git rev-parse HEAD)
+changed=$(git status --porcelain | wc -l)
+tree=clean
+[ "$changed" -eq 0 ] || tree="modified ($changed paths differ from the commit)"
+{
+  echo "# umon hand-off manifest, generated by make handoff. Do not edit."
+  echo "# The GDS, netlist and SPEF are not committed; their checksums are."
+  echo "run     ${run:-unnamed}"
+  echo "commit  $commit"
+  echo "tree    $tree"
+  echo "source  $build/6_final.odb"
+  echo ""
+  echo "# sha256                                                            bytes  file"
+  (cd "$out" && for file in umon.gds umon.v umon.spef umon.lef umon_pins.csv umon_scan.stil umon_*.sdc umon_*.lib; do
+     printf '%s %12d  %s\n' "$(sha256sum "$file" | cut -d' ' -f1)" "$(stat -c %s "$file")" "$file"
+   done)
+} > "$out/manifest.txt"
+cat "$out/manifest.txt"

@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# scan_capture.py
+# Netlists and flop map for the scan capture simulation
+# ==============================================================================
+
+import argparse
+import re
+import sys
+
+MACROS = {"fakeram7_64x256": "scan_capture_ram", "fakeregfile_128x64": "scan_capture_regfile"}
+HEADER = re.compile(r"^(\s*)([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\((.*)$", re.S)
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DLL|DHL|ASYNC)")
+
+
+class CaptureError(Exception):
+    pass
+
+
+# ------------------------------------------------------------------------------
+# Chain order
+# ------------------------------------------------------------------------------
+
+def read_order(path):
+    flops = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 5:
+                raise CaptureError(f"{path}: cannot read '{line.strip()}'")
+            chain, position, inward, outward = map(int, fields[:4])
+            flops.append((chain, position, inward, outward, fields[4]))
+    if not flops:
+        raise CaptureError(f"{path}: no flops")
+    expected = sorted(flops, key=lambda row: (row[0], row[1]))
+    if flops != expected:
+        raise CaptureError(f"{path}: rows are not in chain order")
+    return flops
+
+
+# ------------------------------------------------------------------------------
+# Macro wrappers
+# ------------------------------------------------------------------------------
+
+def macro_indices(path):
+    names = {cell: [] for cell in MACROS}
+    with open(path) as handle:
+        for line in handle:
+            match = HEADER.match(line)
+            if match and match.group(2) in MACROS:
+                names[match.group(2)].append(match.group(3))
+    return {cell: sorted(found) for cell, found in names.items()}
+
+
+def wrap_macro(match, side, indices):
+    indent, cell, name, rest = match.groups()
+    index = indices[cell].index(name)
+    return f"{indent}{MACROS[cell]} #(.SIDE({side}), .INDEX({index})) {name} ({rest}"
+
+
+# ------------------------------------------------------------------------------
+# Design under test
+# ------------------------------------------------------------------------------
+
+def write_design(source, target, indices):
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            match = HEADER.match(line)
+            if match and match.group(2) in MACROS:
+                line = wrap_macro(match, 0, indices)
+            writer.write(line)
+
+
+# ------------------------------------------------------------------------------
+# Reference
+# ------------------------------------------------------------------------------
+
+def write_reference(source, target, flops, indices):
+    """Synthesised netlist as module umon_reference, each chained flop
+    replaced by a flop whose state the testbench sets and reads."""
+    index_of = {row[4]: index for index, row in enumerate(flops)}
+    found = set()
+    modules = 0
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            if line.startswith("module umon("):
+                line = line.replace("module umon(", "module umon_reference(", 1)
+                modules += 1
+            elif line.startswith("module "):
+                raise CaptureError(f"{source}: more than the module umon")
+            match = HEADER.match(line)
+            if match:
+                indent, cell, name, rest = match.groups()
+                base = re.sub(r"_ASAP7_75t_(L|SL|R)$", "", cell)
+                if cell in MACROS:
+                    line = wrap_macro(match, 1, indices)
+                elif base.startswith("DFFHQN"):
+                    if name not in index_of:
+                        raise CaptureError(f"reference flop {name} is in no chain")
+                    found.add(name)
+                    line = f"{indent}scan_capture_flop #(.INDEX({index_of[name]})) {name} ({rest}"
+                elif base == "DFFASRHQNx1":
+                    line = f"{indent}DFFASRHQNx1_delayed {name} ({rest}"
+                elif SEQUENTIAL.match(base):
+                    raise CaptureError(f"reference cell {cell} {name} has no capture model")
+                elif base != cell:
+                    line = f"{indent}{base}_ASAP7_75t_R {name} ({rest}"
+            writer.write(line)
+    if modules != 1:
+        raise CaptureError(f"{source}: module umon not found")
+    missing = [name for name in index_of if name not in found]
+    if missing:
+        raise CaptureError(f"{len(missing)} chained flops are not in the reference, e.g. {missing[0]}")
+    return len(found)
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("order")
+    parser.add_argument("design")
+    parser.add_argument("reference")
+    parser.add_argument("out")
+    arguments = parser.parse_args()
+
+    flops = read_order(arguments.order)
+    indices = macro_indices(arguments.design)
+    reference_indices = macro_indices(arguments.reference)
+    if indices != reference_indices:
+        raise CaptureError("the netlists do not have the same macros")
+
+    write_design(arguments.design, f"{arguments.out}/capture_design.v", indices)
+    replaced = write_reference(arguments.reference, f"{arguments.out}/capture_reference.v", flops, indices)
+
+    # One row a chained flop, in the order of the testbench's state arrays
+    with open(f"{arguments.out}/capture_map.txt", "w") as handle:
+        for chain, position, inward, outward, name in flops:
+            plain = name.lstrip("\\")
+            handle.write(f"{chain} {position} {inward} {outward} {plain}\n")
+
+    print(f"capture: {replaced} reference flops mapped, "
+          + ", ".join(f"{len(names)} {cell}" for cell, names in indices.items()))
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (CaptureError, OSError) as error:
+        print(f"SCAN CAPTURE FAIL: {error}")
+        sys.exit(1)
