@@ -486,7 +486,12 @@ contention, a count read transferred at register edge a samples the bank at
 core edge a + 2 (two core edges after a). It then observes every sample that
 was transferred at core edge a - 4 or earlier. Increments take the read port
 first, so a read whose cycle is taken by an increment samples the bank one or
-more cycles later, and observes every increment written up to then.
+more cycles later, and observes every increment written up to then. Where a
+firmware read and an allocator read wait for the same free cycle of a bank,
+the one that the bank did not serve last takes it, so a firmware read waits
+for at most one allocator read. A count read made while an allocation runs
+therefore takes at most one register cycle longer than the same read in an
+idle block, and every bank keeps serving the allocator in turn.
 
 A count read that is pending when a memory test is started completes before
 the test takes the macros. A count read transferred while a test is running
@@ -583,8 +588,9 @@ AXI4-Lite write and read to one register,   The read returns the value before
 performed on one register edge              the write
 Firmware count read and an increment of     The read returns the count with
 the same count on one edge                  the increment (section 5.3)
-Firmware count read and the allocator on    Both complete. Order is free
-one bank
+Firmware count read and the allocator on    Both complete, in turn. The
+one bank                                    read waits for at most one
+                                            allocator read (section 5.3)
 Interval end while the allocator runs       The interval end waits for the
                                             allocator (section 5.2)
 Memory test request while the allocator     The test waits for the allocator

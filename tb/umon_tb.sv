@@ -303,6 +303,17 @@ module umon_tb;
   localparam int LARGE_ROUNDS = 2;
   localparam int LARGE_LEVEL  = 1500;
 
+  // Allocations with counts near 2^24, loaded through the counter macro
+  // models' backdoor
+  localparam int HUGE_ROUNDS  = 2;
+  localparam int HUGE_LEVEL   = 32'h0100_0000;
+  localparam int HUGE_SPREAD  = 32'h0040_0000;
+
+  // Count reads of the banks in turn
+  int     turn_longest;
+  longint turn_edges [NUM_BANKS][$];
+  int     idle_turn_longest;
+
   // =========================================================================
   // Resets
   // =========================================================================
@@ -905,6 +916,103 @@ module umon_tb;
       end
     endtask
 
+    // Compares the counts of a drained block with the model, reading the
+    // banks in turn. Keeps the longest read and the edges at which each bank
+    // answered.
+    task automatic sweep_banks_in_turn(int region);
+      int unsigned value;
+      axi_access   access;
+      turn_longest = 0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        turn_edges[b].delete();
+      end
+      for (int p = 0; p < NUM_POSITIONS; p++) begin
+        for (int k = 0; k < NUM_CLASSES; k++) begin
+          int c;
+          c = 4 * (k % NUM_BANKS) + k / NUM_BANKS;
+          axi_read_access(count_address(region, c, p), access);
+          value = access.read_data;
+          if (value !== model.expected_count(region, c, p)) begin
+            fail($sformatf("count region %0d class %0d position %0d is %0d, expected %0d",
+                           region, c, p, value, model.expected_count(region, c, p)));
+          end
+          if (access.valid_edge - access.address_edge > turn_longest) begin
+            turn_longest = int'(access.valid_edge - access.address_edge);
+          end
+          turn_edges[c / 4].push_back(access.valid_edge);
+        end
+      end
+    endtask
+
+    // A bank without increments gives a firmware read the next free cycle
+    // after at most one allocator read, so a count read during an
+    // allocation is at most one register cycle slower than in an idle
+    // block.
+    task automatic check_reads_beside_allocation(longint change_edge);
+      int during [NUM_BANKS];
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        during[b] = 0;
+        foreach (turn_edges[b][i]) begin
+          if (turn_edges[b][i] < change_edge) begin
+            during[b]++;
+          end
+        end
+        if (during[b] < 4) begin
+          fail($sformatf("bench: %0d count reads of bank %0d during the allocation, 4 wanted",
+                         during[b], b));
+        end
+      end
+      note($sformatf("count reads during the allocation: %0d, %0d, %0d and %0d by bank, %s",
+                     during[0], during[1], during[2], during[3],
+                     $sformatf("longest %0d cycles, %0d when idle", turn_longest, idle_turn_longest)));
+      if (idle_turn_longest == 0) begin
+        fail("bench: no count read timed in an idle block");
+      end
+      else if (turn_longest > idle_turn_longest + 2) begin
+        fail($sformatf("count read took %0d cycles during an allocation, %0d in an idle block",
+                       turn_longest, idle_turn_longest));
+      end
+    endtask
+
+    // Writes counts near 2^24 into the counter macros and gives the model
+    // the same counts. A word whose valid flag is clear reads as zero, so
+    // only words with an increment since the flip are written.
+    task automatic load_huge_counts();
+      fakeregfile_128x64_backdoor::request_t request;
+      int     loaded;
+      longint start;
+      loaded = 0;
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        for (int w = 0; w < NUM_WAYS / 2; w++) begin
+          if (model.counts[model.region][c][2*w] + model.counts[model.region][c][2*w+1] == 0) begin
+            continue;
+          end
+          for (int h = 0; h < 2; h++) begin
+            model.counts[model.region][c][2*w+h] =
+              HUGE_LEVEL - HUGE_SPREAD / 2 + random_below(HUGE_SPREAD);
+          end
+          request.text    = $sformatf("g_bank[%0d].u_bank.u_count.u_macro", c / 4);
+          request.address = 64 * model.region + 16 * (c % 4) + w;
+          request.data    = {32'(model.counts[model.region][c][2*w+1]),
+                             32'(model.counts[model.region][c][2*w])};
+          fakeregfile_128x64_backdoor::requests.push_back(request);
+          loaded++;
+        end
+      end
+      if (loaded < NUM_CLASSES * NUM_WAYS / 2) begin
+        fail($sformatf("bench: %0d count words loaded, %0d wanted", loaded, NUM_CLASSES * NUM_WAYS / 2));
+      end
+      start = cycle;
+      while (fakeregfile_128x64_backdoor::requests.size() > 0) begin
+        @(negedge clk);
+        if (cycle - start > 4) begin
+          fail($sformatf("backdoor write for %s taken by no counter macro model",
+                         fakeregfile_128x64_backdoor::requests[0].text));
+          fakeregfile_128x64_backdoor::requests.delete();
+        end
+      end
+    endtask
+
     // Reads the old region of every class still in question and splits its
     // samples at the interval end
     task automatic resolve_flip();
@@ -1354,12 +1462,15 @@ module umon_tb;
     endtask
 
     // A count read made while a memory test runs
-    task automatic held_count_read(int class_index, output axi_access held);
-      if (model.expected_count(model.region, class_index, MISS_POSITION) == 0) begin
+    task automatic held_count_read(int class_index, output axi_access held, input int region = -1);
+      if (region < 0) begin
+        region = model.region;
+      end
+      if (model.expected_count(region, class_index, MISS_POSITION) == 0) begin
         fail($sformatf("bench left the count of class %0d at zero before the memory test",
                        class_index));
       end
-      held = make_access(1'b0, count_address(model.region, class_index, MISS_POSITION), 0, 0);
+      held = make_access(1'b0, count_address(region, class_index, MISS_POSITION), 0, 0);
       read_queue.push_back(held);
     endtask
 
@@ -1500,16 +1611,19 @@ module umon_tb;
         random_traffic(cycle + 200);
         tag_pool = 40;
         settle();
+        sweep_banks_in_turn(model.region);
+        idle_turn_longest = turn_longest;
         end_interval_now();
         wait_flip(24, 1'b1, 1'b0);
         set_interval(65536);
         sweep_start = cycle;
-        sweep_counts(1 - model.region, 16'hFFFF);
+        sweep_banks_in_turn(1 - model.region);
         model.allocate();
         check_allocation(flip_low, 4000, change_edge);
         if (change_edge != 0 && change_edge < sweep_start) begin
           fail("bench: allocation ended before the count sweep began");
         end
+        check_reads_beside_allocation(change_edge);
         check_mask_registers();
       end
 
@@ -1543,6 +1657,26 @@ module umon_tb;
         check_mask_registers();
       end
       sweep_counts(1 - model.region, 16'h0F00);
+
+      // Counts near 2^24 on every class, so the cross products of the
+      // compare reach its upper carry groups, read back in turn while the
+      // allocator runs
+      for (int round = 0; round < HUGE_ROUNDS; round++) begin
+        random_curves(hits, 3, 1);
+        curve_traffic(hits);
+        settle();
+        load_huge_counts();
+        sweep_banks_in_turn(model.region);
+        idle_turn_longest = turn_longest;
+        end_interval_now();
+        wait_flip(24, 1'b1, 1'b0);
+        set_interval(65536);
+        sweep_banks_in_turn(1 - model.region);
+        model.allocate();
+        check_allocation(flip_low, 4000, change_edge);
+        check_reads_beside_allocation(change_edge);
+        check_mask_registers();
+      end
     endtask
 
     // Writes the shortest interval, which ends a longer running one at once
@@ -2286,7 +2420,20 @@ module umon_tb;
       if (change_edge == 0) begin
         fail("allocation during the memory test request changed no mask");
       end
+      held = null;
+      fork
+        begin
+          step(60);
+          held_count_read(2, held, 1 - model.region);
+        end
+      join_none
       wait_bist_done(20);
+      if (held == null) begin
+        fail("bench: no count read made during the memory test");
+      end
+      else begin
+        check_held_read(held);
+      end
       finish_bist();
       check_masks_kept();
       check_mask_registers();
@@ -2304,7 +2451,20 @@ module umon_tb;
       end
       request_bist_pin();
       stop_traffic_now();
+      held = null;
+      fork
+        begin
+          step(60);
+          held_count_read(14, held);
+        end
+      join_none
       wait_bist_done(12);
+      if (held == null) begin
+        fail("bench: no count read made during the memory test");
+      end
+      else begin
+        check_held_read(held);
+      end
       finish_bist(1'b0);
       check_masks_kept();
       interval_start = bist_done_edge + 100 - longint'(model.interval);

@@ -3,6 +3,29 @@
 // Simulation model of the 128x64 two-port register file
 // ============================================================================
 
+// ----------------------------------------------------------------------------
+// Backdoor
+// ----------------------------------------------------------------------------
+
+// A testbench queues whole words here. The model whose instance name
+// contains a request's text writes the word at its next clock edge and
+// removes the request, so a request that stays queued names no model.
+// Icarus Verilog reads no queue in a package, and the project's own netlist
+// checks that run on it need no backdoor, so it is left out there.
+`ifndef __ICARUS__
+package fakeregfile_128x64_backdoor;
+
+  typedef struct {
+    string       text;
+    int          address;
+    logic [63:0] data;
+  } request_t;
+
+  request_t requests [$];
+
+endpackage
+`endif
+
 module fakeregfile_128x64 (
   input  logic        rclk,
   input  logic        ren_in,
@@ -17,6 +40,7 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [128];
   logic        faulted;
+  string       instance_name;
 
   // --------------------------------------------------------------------------
   // Power-up state and fault selection
@@ -37,9 +61,10 @@ module fakeregfile_128x64 (
 
   initial begin
     string text;
-    faulted = 1'b0;
+    faulted       = 1'b0;
+    instance_name = $sformatf("%m");
     if ($value$plusargs("mem_fault=%s", text)) begin
-      faulted = name_contains($sformatf("%m"), text);
+      faulted = name_contains(instance_name, text);
     end
     for (int a = 0; a < 128; a++) begin
       memory[a] = {$urandom, $urandom};
@@ -51,7 +76,16 @@ module fakeregfile_128x64 (
   // Write port
   // --------------------------------------------------------------------------
 
+  // A port write on the same edge lands after a backdoor write and wins.
   always @(posedge wclk) begin
+`ifndef __ICARUS__
+    while (fakeregfile_128x64_backdoor::requests.size() > 0 &&
+           name_contains(instance_name, fakeregfile_128x64_backdoor::requests[0].text)) begin
+      memory[7'(fakeregfile_128x64_backdoor::requests[0].address)] <=
+        fakeregfile_128x64_backdoor::requests[0].data;
+      void'(fakeregfile_128x64_backdoor::requests.pop_front());
+    end
+`endif
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end
