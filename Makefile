@@ -25,7 +25,7 @@ LOGS      := $(BUILD_DIR)/logs
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place cts route eco final gds flow-ci checks check-floorplan ci ci-function ci-early own-checks own-checks-bad views \
-        handoff handoff-update views-check views-check-bad check-floorplan-bad early picture route-picture targets targets-bad signoff clean FORCE
+        handoff handoff-update handoff-match views-check views-check-bad check-floorplan-bad early picture route-picture targets targets-bad signoff clean FORCE
 
 all: gds
 
@@ -247,13 +247,27 @@ views-check-bad:
 # Every stage again from a clean build folder, then the sign-off command and
 # the project's own checks, each of which runs even when an earlier one
 # fails.
+# SIGNOFF_ARGS=--release for a release.
+SIGNOFF_ARGS ?=
+
 signoff:
 	rm -rf $(BUILD_DIR)
-	$(MAKE) gds views
+	$(MAKE) gds handoff
 	@status=0; \
-	  signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
-	  $(MAKE) -k targets flow-ci own-checks || status=1; \
+	  signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
+	  $(MAKE) -k targets flow-ci own-checks views-check handoff-match || status=1; \
 	  exit $$status
+
+# The rebuilt GDS, netlist and SPEF against the checksums of the committed
+# manifest.
+handoff-match:
+	@test -s handoff/manifest.txt -a -s $(HANDOFF_DIR)/manifest.txt || { echo "no manifest to compare" >&2; exit 1; }
+	@status=0; for file in umon.gds umon.v umon.spef; do \
+	  committed=$$(awk -v f=$$file '$$3 == f {print $$1}' handoff/manifest.txt); \
+	  built=$$(sha256sum $(HANDOFF_DIR)/$$file 2>/dev/null | cut -d' ' -f1); \
+	  if [ -n "$$committed" ] && [ "$$committed" = "$$built" ]; then echo "MATCH $$file $$built"; \
+	  else echo "DIFFER $$file committed $${committed:-none}, built $${built:-none}"; status=1; fi; \
+	done; exit $$status
 
 # The project's own simulations: scan shift through every chain of the final
 # netlist, and the four-state check of the RTL and the synthesised netlist.

@@ -128,7 +128,9 @@ grep -E "^(chain|wrote)" "$logs/handoff_scan.log"
 
 cp "$build/6_final.gds"  "$out/umon.gds"
 cp "$build/6_final.v"    "$out/umon.v"
-cp "$build/6_final.spef" "$out/umon.spef"
+# The extraction stamps its date in the header, which is written as a fixed
+# text so that a rebuild gives the same bytes.
+sed '1,10s/^\*DATE ".*"$/*DATE "not recorded"/' "$build/6_final.spef" > "$out/umon.spef"
 
 # ------------------------------------------------------------------------------
 # Manifest
