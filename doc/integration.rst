@@ -7,81 +7,346 @@
 Bussum-UMON integration notes
 ==============================
 
-1 Hand-off views
-================
+1 Delivery
+==========
 
-The block is delivered as one flat hard macro. ``make signoff`` rebuilds
-every view from a clean checkout. The views and their places in the build
-folder are listed below.
+Bussum-UMON is delivered as one flat hard macro, ``umon``, with a die of
+313.20 x 211.68 um. The chip carries four instances, one for each core
+cluster. This note describes release 1.0, built from commit
+``RELEASE_COMMIT``. Every figure names the run that produced it. Sign-off
+run s05 was made on the layout of run r14.
 
-=============  ===================================  ==============================
-View           File                                 Note
-=============  ===================================  ==============================
-GDS            ``build/umon/6_final.gds``           Kit cells and macros merged
-Netlist        ``build/umon/6_final.v``             Scan inserted, clock tree
-                                                    included
-LEF            ``build/umon/umon.lef``              Abstract with the block's pin
-                                                    order (``make views``)
-Liberty        ``build/umon/umon_ss.lib``,          One file a corner, each
-               ``umon_tt.lib``, ``umon_ff.lib``     written in its own session
-                                                    (``make views``)
-SPEF           ``build/umon/6_final.spef``          Extraction with the kit's one
-                                                    set of RC rules
-SDC            ``constraints/umon_func.sdc``,       One file a mode, plus the
-               ``umon_shift.sdc``,                  shared ``umon_common.sdc``
-               ``umon_bist.sdc``
-=============  ===================================  ==============================
+1.1 Views
+---------
 
-Every figure that rests on the macros' abstract views (their Liberty is a
-typical view only, and their LEF has no internal layout) is an estimate.
-The timing views of the block inherit that.
+The committed folder ``handoff/`` holds the views that a chip top reads.
+``make handoff`` generates every file in it from the final layout, and each
+file says so in its header. The files are listed below.
 
-2 Clocks and resets
-===================
+=========================  ==================================================
+File                       Contents
+=========================  ==================================================
+``umon.lef``               Abstract. Signal pins in the frozen order of the
+                           pin table, VDD and VSS on their M8 and M9 straps,
+                           M1 to M7 obstructed over the whole block
+``umon_func_ss.lib``,      Functional mode at SS, TT and FF. The memory test
+``umon_func_tt.lib``,      runs in functional mode and uses these views
+``umon_func_ff.lib``
+``umon_shift_ss.lib``,     Scan shift at SS and FF
+``umon_shift_ff.lib``
+``umon_capture_ss.lib``,   Scan capture at SS and FF
+``umon_capture_ff.lib``
+``umon_func.sdc``,         One file for each mode. Each stands alone, sources
+``umon_shift.sdc``,        nothing and holds at every corner. Port budgets
+``umon_capture.sdc``,      count from the mean clock arrival at the port
+``umon_bist.sdc``          registers, named literally with ``-reference_pin``
+``umon_scan.stil``         Scan description for ATPG: chains, cell polarity,
+                           shift, capture and setup procedures
+``umon_pins.csv``          Pin table: edge, layer, order, centre and size of
+                           every signal pin
+``manifest.txt``           Run, commit and tree state of the set, and the
+                           SHA-256 and size in bytes of every file of the
+                           set, the three layout files included
+=========================  ==================================================
 
-The neighbour drives ``clk`` at the north-east corner of the block, at the
-end of the cluster's clock spine. The core clock tree inside the block is
-built to an insertion delay of 330 to 350 ps at the slow corner, and the
-neighbours balance their own registers to that figure. The register clock
-(``clk`` divided by two) is built to 400 to 420 ps, so it comes about
-70 ps after the core clock inside the block. A master of the
-AXI4-Lite port on the core clock uses ``axi_phase`` as its clock enable, so
-its transfers fall on register edges.
+The Liberty corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+(0.77 V, 0 C). Each view is written in a session with its corner alone
+loaded, so a fast view never carries slow clock-to-output delays. The ports
+have no driving cell in the views, and the top adds its own drivers.
 
-``core_rst_n`` and ``reg_rst_n`` are asynchronous. Both are synchronized
-inside the block, so no timing relation to ``clk`` is needed. The effect of
-each reset at the ports is given in *Bussum-UMON ports and registers*,
-section 3.
+1.2 Layout files
+----------------
 
-3 Memory test
+``make handoff`` also writes the GDS, the final netlist and its extraction
+to ``build/umon/handoff/`` as ``umon.gds``, ``umon.v`` and ``umon.spef``.
+They are not committed, and a copy is checked against the manifest with
+``sha256sum``. The netlist includes the scan chains and the clock tree. The
+SPEF comes from the kit's one set of RC rules and serves every corner. The
+kit has no layout for the two macro types, so the GDS holds them as empty
+cells.
+
+1.3 Views check
+---------------
+
+``make views-check`` reads the committed LEF and each Liberty view as a chip
+top would and instantiates four copies of the block. It checks the edge,
+layer, position, size and order of every signal pin against the pin table
+and the supply pins' layers. It then compares the port timing of every view
+with the flat timing of the final netlist and SPEF of the build folder in
+the same mode and corner.
+
+2 Placement
+===========
+
+2.1 Pin edges and orientation
+-----------------------------
+
+The block has pins on all four edges (*Bussum-UMON ports and registers*,
+section 2.6). The sample ports are on the west edge, the way masks on the
+east edge, and the AXI4-Lite, test and reset pins on the south edge. ``clk``
+is on the north edge at the north-east corner (x = 307.884 um). The supply
+pins are the M9 straps, 14 for each net, 1.6 um wide on a 21.6 um pitch and
+running from y = 4.311 um to 207.369 um. In R0 the VSS strap of each pair
+lies 3.2 um west of its VDD strap, and the first strap is VSS at 7.52 um
+from the west edge.
+
+The views are characterised as placed. They are valid for any orientation,
+because timing does not depend on orientation, but the pin edges do. The
+table below gives the edges for each orientation that the abstract allows
+(``SYMMETRY X Y``).
+
+===========  =======  =========  ==========  ===============  ===================
+Orientation  Samples  Way masks  ``clk``     AXI4-Lite, test  M9 straps
+                                             and resets
+===========  =======  =========  ==========  ===============  ===================
+R0           west     east       north-east  south            as in the LEF
+MY           east     west       north-west  south            pairs reversed
+MX           west     east       south-east  north            as in the LEF
+R180         east     west       south-west  north            pairs reversed
+===========  =======  =========  ==========  ===============  ===================
+
+Each mirror also reverses the pin order along the edges that it flips. The
+rotations by 90 degrees are not allowed, because they would turn the M4
+edge pins and the M9 straps across their layers' directions.
+
+R0 and MY are recommended. Both keep the clock pin on the north edge, where
+the cluster's clock spine ends, and the AXI4-Lite, test and reset pins on
+the south edge, so the chip's register bus, test and reset nets reach every
+instance from the same side. MY swaps only the two edges that face the
+instance's own cluster, the samples and the way masks, and suits a cluster
+laid out as the mirror image of another. MX and R180 are allowed but move
+``clk`` to a south corner and the south pins to the north edge.
+
+Under MY and R180 the M9 straps land at other x positions with the order of
+each pair reversed, and the first strap is VDD at 20.08 um from the west
+edge. A chip grid that crosses the straps on Pad and drops vias onto them
+takes every orientation as it is. A grid that continues the straps on M9
+must be drawn for each orientation.
+
+2.2 Supply and IR drop
+----------------------
+
+The block's supply pins are its M9 straps. Its grid is sized for a static
+drop within 3% per rail, with 3.0 mW for each of the 16 tag macros and
+1.5 mW for each of the 4 counter macros. The figures of the sign-off run
+are given below.
+
+======================================  ==================  =====
+Figure                                  Value               Run
+======================================  ==================  =====
+Power, workload run, func, TT           121.2 mW            s05
+Static drop, VDD                        1.69% (11.8 mV)     s05
+Static drop, VSS                        1.66% (11.6 mV)     s05
+======================================  ==================  =====
+
+The drop was computed with ideal supplies at the 14 M9 straps of each net,
+and is worst at the counter macro of bank 2. The power and the drop are
+estimates, because they rest on the macros' abstract power figures. The
+chip grid must connect every M9 strap of both nets along its length and
+hold the straps at the supply. The block's 3% is spent inside the block, so
+the chip's own drop to the straps comes on top of it. Each instance draws
+about 173 mA at TT (0.7 V).
+
+3 Clock
+=======
+
+The chip drives ``clk`` at the block's pin, at the end of the cluster's
+clock spine. The register clock (``reg_clk``) is ``clk`` divided by two
+inside the block. The insertion delays below are the mean clock arrival
+over the registers of each clock, from the ``clk`` pin, on the final
+extraction in functional mode (s05, layout r14).
+
+======  ===================  ===================
+Corner  ``core_clk`` (ps)    ``reg_clk`` (ps)
+======  ===================  ===================
+SS      344.7                406.9
+TT      268.8                300.5
+FF      228.0                239.0
+======  ===================  ===================
+
+The neighbours balance their registers to the mean arrival at the block's
+port registers. At SS this figure lies within 330 to 350 ps for the core
+clock and within 400 to 420 ps for the register clock, by design. The chip's
+clock tree therefore treats the ``clk`` pin as a sink with the core clock
+insertion of the table. The insertion is capped at every sink at SS (mean
+of early and late arrival, without the analysis derate). No core clock sink,
+the macros included, arrives later than 350 ps, and no register clock sink
+later than 420 ps.
+
+A master of the AXI4-Lite port on the core clock uses ``axi_phase`` as its
+clock enable. ``axi_phase`` is high in the core cycle that ends with a
+register-clock edge, so the master's transfers fall on register edges. The
+views time the AXI4-Lite ports against ``clk`` at the register-clock edges,
+and the chip's constraints give these paths two core cycles for setup, with
+the hold check on the launching edge. In test mode ``axi_phase`` is held
+high and the register block runs on ``clk`` itself.
+
+4 Resets
+========
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous and active low. Both are
+synchronized inside the block, so they need no timing relation to ``clk``,
+but ``clk`` must run through the whole sequence, because the reset
+sequencer and the register block's reset depend on its edges. The core
+reset sequence is given below (*Bussum-UMON ports and registers*, section 3,
+and *Bussum-UMON block specification*, section 4.2). Cycles are core
+cycles.
+
+====  =======================================================================
+Step  Event
+====  =======================================================================
+1     ``core_rst_n`` falls. The core synchronizer output falls at once.
+2     At the next core edge the core logic reset is asserted, and
+      ``smp0_ready`` and ``smp1_ready`` fall.
+3     The register clock runs on for six core cycles. The register block
+      takes its reset, and the AXI4-Lite ready and valid outputs and
+      ``axi_phase`` fall.
+4     The register clock stops low. Samples in flight are lost, all counts
+      read zero afterwards, and the way masks return to all ones.
+5     ``core_rst_n`` rises. The core synchronizer releases two core edges
+      later, and the register clock starts at once.
+6     The core logic leaves reset eight core cycles after the synchronizer
+      releases, once the register block has taken at least one register
+      edge with its reset asserted.
+7     The initialization sweep runs for 64 cycles. ``smp0_ready`` and
+      ``smp1_ready`` rise at its end, exactly 80 core edges after the
+      release of ``core_rst_n``, counting from the first edge after it.
+====  =======================================================================
+
+A register reset alone returns the registers to their defaults at the next
+register edge. The AXI4-Lite ready and valid outputs and ``axi_phase`` fall
+at that edge, and an outstanding transfer is dropped. The core domain keeps
+running with its counts and masks. After ``reg_rst_n`` rises the register
+block leaves reset at the third register edge, and its outputs rise no
+earlier.
+
+5 Memory test
 =============
 
-A memory test is started by a rising edge of ``bist_start`` or by writing
-1 to CTRL.BIST_START. ``bist_done`` rises at the end of the run, and
-``bist_pass`` with it if every macro passed. BIST_STAT gives the result of
-each macro. A run from an idle block takes under 1,500 core cycles at the
-functional clock. The block stops accepting samples for the run and its
-initialization sweep, and all counts restart at zero afterwards. The way
-masks keep their values, so the slices can keep running through a test.
+A memory test runs March C- at speed on all 20 macros at once, with
+``test_mode`` and ``scan_en`` low and ``clk`` at its functional period. It
+is started by a rising edge of ``bist_start``, taken at the core edge where
+the pin is first sampled high, or by writing 1 to CTRL.BIST_START, taken at
+the core edge after the write is performed. A request during the
+initialization sweep runs after the sweep, and a request during a test is
+ignored.
 
-A tester starts a run with ``test_mode`` and ``scan_en`` low and ``clk`` at
-its functional period, raises ``bist_start`` for at least one cycle, and
-waits for ``bist_done``.
+The block waits for the allocator to finish, holds the sample ports not
+ready from the edge after the request, and lets the samples in flight and a
+pending count read complete. The test then takes the macros. Afterwards the
+tag macros are initialized again (64 cycles), every count of both regions
+is cleared and STATUS.SEQ increases. The way masks keep their values, so
+the slices can keep running through a test. A count read made during the
+test is held and returns zero after it (*Bussum-UMON ports and registers*,
+section 7).
 
-4 Scan
+``bist_done`` and ``bist_pass`` fall when a test starts. ``bist_done`` rises
+at its end, and ``bist_pass`` with it if no macro failed. A run from an idle
+block takes under 1,500 core cycles by design, against a limit of 20,000.
+The testbench measured 1,288 cycles (s05), and the same test passed on the
+final netlist.
+
+BIST_STAT gives the result by macro. The fail bits are cleared when a test
+starts. The bits are listed below with the macro instances of the flat
+netlist, where each name is an escaped identifier, and the place of each
+macro from the floorplan report (row 0 is the southern row).
+
+=====  ========  =========  ================================================  ================
+Bit    Field     Classes    Macro instance                                    Place
+=====  ========  =========  ================================================  ================
+0      TAG_FAIL  0          ``g_engine[0].u_engine.g_tag[0].u_tag.u_macro``   column 0, row 0
+1      TAG_FAIL  1          ``g_engine[0].u_engine.g_tag[1].u_tag.u_macro``   column 1, row 0
+2      TAG_FAIL  2          ``g_engine[1].u_engine.g_tag[0].u_tag.u_macro``   column 0, row 1
+3      TAG_FAIL  3          ``g_engine[1].u_engine.g_tag[1].u_tag.u_macro``   column 1, row 1
+4      TAG_FAIL  4          ``g_engine[2].u_engine.g_tag[0].u_tag.u_macro``   column 0, row 2
+5      TAG_FAIL  5          ``g_engine[2].u_engine.g_tag[1].u_tag.u_macro``   column 1, row 2
+6      TAG_FAIL  6          ``g_engine[3].u_engine.g_tag[0].u_tag.u_macro``   column 0, row 3
+7      TAG_FAIL  7          ``g_engine[3].u_engine.g_tag[1].u_tag.u_macro``   column 1, row 3
+8      TAG_FAIL  8          ``g_engine[4].u_engine.g_tag[0].u_tag.u_macro``   column 2, row 0
+9      TAG_FAIL  9          ``g_engine[4].u_engine.g_tag[1].u_tag.u_macro``   column 3, row 0
+10     TAG_FAIL  10         ``g_engine[5].u_engine.g_tag[0].u_tag.u_macro``   column 2, row 1
+11     TAG_FAIL  11         ``g_engine[5].u_engine.g_tag[1].u_tag.u_macro``   column 3, row 1
+12     TAG_FAIL  12         ``g_engine[6].u_engine.g_tag[0].u_tag.u_macro``   column 2, row 2
+13     TAG_FAIL  13         ``g_engine[6].u_engine.g_tag[1].u_tag.u_macro``   column 3, row 2
+14     TAG_FAIL  14         ``g_engine[7].u_engine.g_tag[0].u_tag.u_macro``   column 2, row 3
+15     TAG_FAIL  15         ``g_engine[7].u_engine.g_tag[1].u_tag.u_macro``   column 3, row 3
+16     CNT_FAIL  0 to 3     ``g_bank[0].u_bank.u_count.u_macro``              east, row 0
+17     CNT_FAIL  4 to 7     ``g_bank[1].u_bank.u_count.u_macro``              east, row 2
+18     CNT_FAIL  8 to 11    ``g_bank[2].u_bank.u_count.u_macro``              east, row 1
+19     CNT_FAIL  12 to 15   ``g_bank[3].u_bank.u_count.u_macro``              east, row 3
+20     DONE      --         A test has completed since the core reset         --
+21     BUSY      --         A test is requested or running                    --
+22     PASS      --         DONE, and no fail bit set                         --
+=====  ========  =========  ================================================  ================
+
+6 Scan
 ======
 
-The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
-of equal length within 5%. All flip-flops except the two reset
-synchronizers are on a chain. Shift mode is entered by holding
-``test_mode`` and ``scan_en`` at 1, and ``clk`` then runs at up to
-100 MHz for every flip-flop, the register block included. Where a chain
-crosses between the core and the register clock trees a lockup latch holds
-the bit for half a cycle. Capture uses ``scan_en`` at 0 with ``test_mode``
-at 1, which keeps the register block on ``clk``.
+The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
+Every flip-flop is on a chain except the two reset synchronizers
+(``u_core_rst_sync`` and ``u_reg_rst_sync``, two flip-flops each). The two
+test modes below both run ``clk`` at up to 100 MHz on every flip-flop, the
+register block included.
 
-The scan flip-flops of the kit (``SDFH``) have an inverting output only. A
-chain of even length therefore delivers its pattern uninverted. The chain
-lengths stand in ``build/umon/reports/scan_chains.rpt``, and
-``scripts/scan_shift.sh`` shifts a pattern through every chain of a
-netlist.
+========  =============  ===========  ===================================
+Mode      ``test_mode``  ``scan_en``  Use
+========  =============  ===========  ===================================
+shift     1              1            Load and unload the chains
+capture   1              0            One ``clk`` edge, stuck-at patterns
+========  =============  ===========  ===================================
+
+Capture is not at speed. With ``test_mode`` high the register domain takes
+``clk`` undivided and the clock gates are held open, so at the functional
+period the register block would run at twice its rate. The scan
+description's setup procedure pulses both resets low with ``test_mode``
+high and then runs ``clk`` for 16 cycles, so the synchronizers and the
+reset sequencer have released before the first load.
+
+The chains of layout r14 are listed below, from the scan chain report of
+the placement stage. A lockup latch (``scan_lockup_<chain>``, a
+``DLLx1_ASAP7_75t_L``) stands where a chain crosses between the core and
+the register clock trees, three in all.
+
+=====  ======  ==========  ==============  ========================
+Chain  Length  Core cells  Register cells  Lockup latch
+=====  ======  ==========  ==============  ========================
+0      550     550         0               --
+1      550     550         0               --
+2      550     550         0               --
+3      550     492         58              ``scan_lockup_3``
+4      550     460         90              ``scan_lockup_4``
+5      550     538         12              ``scan_lockup_5``
+6      550     550         0               --
+7      551     551         0               --
+=====  ======  ==========  ==============  ========================
+
+The kit's scan flip-flops (``SDFH``) have an inverting output only, so the
+chains invert from cell to cell. The scan description gives the polarity of
+every cell and of every chain, and on r14 chain 7 alone delivers its
+pattern inverted.
+
+7 Estimates and known weaknesses
+================================
+
+The macros' Liberty, LEF and power views are abstract, so every figure that
+rests on them is an estimate: the power and IR drop of section 2.2, the
+timing of every path into and out of a macro (72.4 ps of setup slack into
+the macros and 110.8 ps out of them at SS, r14), and the macro arcs inside
+the Liberty views.
+
+The weaknesses below matter to an integrator. None of them is a failed
+check.
+
+* Hold is thin at the fast corner, +2.3 ps in functional and shift mode
+  with 10 ps of hold uncertainty in the analysis (s05). A top that reads
+  the views should keep its own hold margin.
+* DRC ran on 141 of the die's 704 windows (s05), as the sign-off command
+  samples them.
+* The kit has no LVS deck. The metal and vias of the GDS were traced to the
+  cells' pins and no device was extracted (s05).
+* The macros have a typical timing view only, timed at every corner with a
+  10% derate.
+* RTL simulation derives the register clock from a flip-flop, so
+  cross-domain latencies in RTL differ from the delayed netlist by one
+  register cycle. The handshakes hold in both.
+* Scan capture is not at speed (section 6).

@@ -65,6 +65,67 @@ stage  = "layout"
 reason = "scan flip-flops and the eight chains are added after global placement"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# make handoff writes them from the final layout; the manifest carries the
+# commit, so it is not compared.
+[[rebuilt]]
+committed = "handoff/umon.lef"
+built     = "$build/handoff/umon.lef"
+
+[[rebuilt]]
+committed = "handoff/umon_pins.csv"
+built     = "$build/handoff/umon_pins.csv"
+
+[[rebuilt]]
+committed = "handoff/umon_scan.stil"
+built     = "$build/handoff/umon_scan.stil"
+
+[[rebuilt]]
+committed = "handoff/umon_func.sdc"
+built     = "$build/handoff/umon_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/umon_shift.sdc"
+built     = "$build/handoff/umon_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/umon_capture.sdc"
+built     = "$build/handoff/umon_capture.sdc"
+
+[[rebuilt]]
+committed = "handoff/umon_bist.sdc"
+built     = "$build/handoff/umon_bist.sdc"
+
+[[rebuilt]]
+committed = "handoff/umon_func_ss.lib"
+built     = "$build/handoff/umon_func_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/umon_func_tt.lib"
+built     = "$build/handoff/umon_func_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/umon_func_ff.lib"
+built     = "$build/handoff/umon_func_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/umon_shift_ss.lib"
+built     = "$build/handoff/umon_shift_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/umon_shift_ff.lib"
+built     = "$build/handoff/umon_shift_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/umon_capture_ss.lib"
+built     = "$build/handoff/umon_capture_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/umon_capture_ff.lib"
+built     = "$build/handoff/umon_capture_ff.lib"
+
+# ----------------------------------------------------------------------------
 # Ports the specification leaves out
 # ----------------------------------------------------------------------------
 # The clock and the asynchronous resets come from the same kind of driver as
