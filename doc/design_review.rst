@@ -75,3 +75,38 @@ S5     A memory test during a firmware sweep of the    Medium    A pending count
        with an unchanged sequence count                          and the sequence count advances at the end of
                                                                  every test
 =====  ==============================================  ========  ==============================================  ==========================================
+
+2 Layout review
+===============
+
+The r14 layout and the plan for its closure and hand-off were read as they
+had landed (records, constraints, floorplan, clock and view scripts, the
+layout picture and the worst paths). Nothing was run for the reading. The
+findings and what closed them are listed below.
+
+=====  ==============================================  ========  ==============================================  ==========================================
+ID     Failing case                                    Severity  Fix                                             Test or run
+=====  ==============================================  ========  ==============================================  ==========================================
+L1     The far tag macros came in at 375.2 ps, over    High      The cap binds every sink. Root delay is aimed   target script (fails on r14), r15
+       the 350 ps cap, while the target script judged            at the latest sink, and only the port
+       only the port registers' mean (344.8 ps)                  registers' leaves get delay to reach their
+                                                                 window: 343.1 ps latest, 335.2 ps port
+                                                                 registers (r15)
+L2     The die came from the netlist's cell area and   High      Fixed die and core sizes, a committed pin       sign-off frozen and goals, check_floorplan
+       the pin placer chose the AXI4-Lite, test and              table that the floorplan places from, and a
+       reset pins, so a netlist change moved both                ``[frozen]`` section against a start with die,
+                                                                 rows, macros and pins
+L3     Scan capture was neither timed nor simulated    Medium    A capture mode in the constraints and the       sign-off slack (capture), scan check with
+                                                                 flow's hold repair, and a capture cycle in the  a tied flop input (own-checks-bad)
+                                                                 scan check against the synthesised netlist in
+                                                                 the same mode
+L4     The hand-off views were built only into the     Medium    Committed LEF, Liberty (func at three corners,  sign-off rebuilt, views check with a
+       build folder, the SDC sourced the sign-off                shift and capture at two), stand-alone SDC,     moved pin and a driven view
+       helper, and the Liberty covered functional                scan description and pin table, and a manifest
+       mode only                                                 of the GDS, netlist and SPEF
+L5     Hold read 10.1 ps in the ECO and 2.3 ps at      Low       The macro clock pins keep their hold            r15, s06
+       sign-off, the sign-off clock skew figure was              uncertainty under the macro margin, and the
+       unexplained, and three control mutants                    README explains the skew figure. Mutants 91
+       survived                                                  and 109 are caught (mutA_1); 99 is redundant
+                                                                 logic and stays listed
+=====  ==============================================  ========  ==============================================  ==========================================
