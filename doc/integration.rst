@@ -13,8 +13,8 @@ Bussum-UMON integration notes
 Bussum-UMON is delivered as one flat hard macro, ``umon``, with a die of
 313.20 x 211.68 um. The chip carries four instances, one for each core
 cluster. This note describes release 1.0, built from commit
-``RELEASE_COMMIT``. Every figure names the run that produced it. Sign-off
-run s05 was made on the layout of run r14.
+``e3a71ac``, the layout of run r15. Every figure names the run that
+produced it. Sign-off run s06 was made on the r15 layout.
 
 1.1 Views
 ---------
@@ -134,9 +134,9 @@ are given below.
 ======================================  ==================  =====
 Figure                                  Value               Run
 ======================================  ==================  =====
-Power, workload run, func, TT           121.2 mW            s05
-Static drop, VDD                        1.69% (11.8 mV)     s05
-Static drop, VSS                        1.66% (11.6 mV)     s05
+Power, workload run, func, TT           121.4 mW            s06
+Static drop, VDD                        1.69% (11.8 mV)     s06
+Static drop, VSS                        1.66% (11.6 mV)     s06
 ======================================  ==================  =====
 
 The drop was computed with ideal supplies at the 14 M9 straps of each net,
@@ -145,33 +145,39 @@ estimates, because they rest on the macros' abstract power figures. The
 chip grid must connect every M9 strap of both nets along its length and
 hold the straps at the supply. The block's 3% is spent inside the block, so
 the chip's own drop to the straps comes on top of it. Each instance draws
-about 173 mA at TT (0.7 V).
+about 173 mA at TT (0.7 V, s06).
 
 3 Clock
 =======
 
 The chip drives ``clk`` at the block's pin, at the end of the cluster's
 clock spine. The register clock (``reg_clk``) is ``clk`` divided by two
-inside the block. The insertion delays below are the mean clock arrival
-over the registers of each clock, from the ``clk`` pin, on the final
-extraction in functional mode (s05, layout r14).
+inside the block. The insertion delays below are taken from the ``clk``
+pin on the final extraction in functional mode (s06, layout r15), as the
+mean of early and late arrival at each register. The port registers are
+those on the functional port paths (469 core and 111 register clock
+flip-flops).
 
-======  ===================  ===================
-Corner  ``core_clk`` (ps)    ``reg_clk`` (ps)
-======  ===================  ===================
-SS      344.7                406.9
-TT      268.8                300.5
-FF      228.0                239.0
-======  ===================  ===================
+======  ====================  ====================  ====================
+Corner  ``core_clk``, port    ``core_clk``, all     ``reg_clk``, port
+        registers (ps)        registers (ps)        registers (ps)
+======  ====================  ====================  ====================
+SS      335.2                 314.8                 406.9
+TT      264.7                 248.6                 300.5
+FF      227.4                 213.9                 239.0
+======  ====================  ====================  ====================
 
-The neighbours balance their registers to the mean arrival at the block's
-port registers. At SS this figure lies within 330 to 350 ps for the core
-clock and within 400 to 420 ps for the register clock, by design. The chip's
-clock tree therefore treats the ``clk`` pin as a sink with the core clock
-insertion of the table. The insertion is capped at every sink at SS (mean
-of early and late arrival, without the analysis derate). No core clock sink,
-the macros included, arrives later than 350 ps, and no register clock sink
-later than 420 ps.
+The neighbours balance their registers to the port registers' mean
+arrival, 335.2 ps at SS for the core clock (window 330 to 350 ps) and
+406.9 ps for the register clock (window 400 to 420 ps). The chip's clock
+tree therefore treats the ``clk`` pin as a sink with that insertion. The
+insertion is capped at every sink at SS (mean of early and late arrival,
+without the analysis derate). No core clock sink, the macros included,
+arrives later than 350 ps, and no register clock sink later than 420 ps.
+On r15 the latest core sink, a tag macro of engine 3, arrives at 343.1 ps
+and the latest register clock sink at 409.2 ps. The port registers arrive
+about 20 ps after the mean of all core registers, because only their
+leaves carry extra delay.
 
 A master of the AXI4-Lite port on the core clock uses ``axi_phase`` as its
 clock enable. ``axi_phase`` is high in the core cycle that ends with a
@@ -243,7 +249,7 @@ section 7).
 ``bist_done`` and ``bist_pass`` fall when a test starts. ``bist_done`` rises
 at its end, and ``bist_pass`` with it if no macro failed. A run from an idle
 block takes under 1,500 core cycles by design, against a limit of 20,000.
-The testbench measured 1,288 cycles (s05), and the same test passed on the
+The testbench measured 1,288 cycles (s06), and the same test passed on the
 final netlist.
 
 BIST_STAT gives the result by macro. The fail bits are cleared when a test
@@ -302,7 +308,7 @@ description's setup procedure pulses both resets low with ``test_mode``
 high and then runs ``clk`` for 16 cycles, so the synchronizers and the
 reset sequencer have released before the first load.
 
-The chains of layout r14 are listed below, from the scan chain report of
+The chains of layout r15 are listed below, from the scan chain report of
 the placement stage. A lockup latch (``scan_lockup_<chain>``, a
 ``DLLx1_ASAP7_75t_L``) stands where a chain crosses between the core and
 the register clock trees, three in all.
@@ -322,7 +328,7 @@ Chain  Length  Core cells  Register cells  Lockup latch
 
 The kit's scan flip-flops (``SDFH``) have an inverting output only, so the
 chains invert from cell to cell. The scan description gives the polarity of
-every cell and of every chain, and on r14 chain 7 alone delivers its
+every cell and of every chain, and on r15 chain 7 alone delivers its
 pattern inverted.
 
 7 Estimates and known weaknesses
@@ -330,23 +336,31 @@ pattern inverted.
 
 The macros' Liberty, LEF and power views are abstract, so every figure that
 rests on them is an estimate: the power and IR drop of section 2.2, the
-timing of every path into and out of a macro (72.4 ps of setup slack into
-the macros and 110.8 ps out of them at SS, r14), and the macro arcs inside
+timing of every path into and out of a macro (69.9 ps of setup slack into
+the macros and 105.2 ps out of them at SS, r15), and the macro arcs inside
 the Liberty views.
 
 The weaknesses below matter to an integrator. None of them is a failed
 check.
 
-* Hold is thin at the fast corner, +2.3 ps in functional and shift mode
-  with 10 ps of hold uncertainty in the analysis (s05). A top that reads
+* Hold is thin at the fast corner, +8.7 ps in shift and capture mode and
+  +9.4 ps in functional mode, with 10 ps of hold uncertainty in the
+  analysis (s06). A top that reads
   the views should keep its own hold margin.
-* DRC ran on 141 of the die's 704 windows (s05), as the sign-off command
+* DRC ran on 141 of the die's 704 windows (s06), as the sign-off command
   samples them.
 * The kit has no LVS deck. The metal and vias of the GDS were traced to the
-  cells' pins and no device was extracted (s05).
+  cells' pins and no device was extracted (s06).
 * The macros have a typical timing view only, timed at every corner with a
   10% derate.
 * RTL simulation derives the register clock from a flip-flop, so
   cross-domain latencies in RTL differ from the delayed netlist by one
   register cycle. The handshakes hold in both.
 * Scan capture is not at speed (section 6).
+* Each Liberty view gives one clock-to-output arc for an output, the
+  latest, and a top reads it for hold as well. On r15 the earliest change
+  comes a median 11.0 ps sooner, and 132.5 ps sooner at ``smp0_ready``
+  (views check, c03). The chip's hold analysis of these outputs should use
+  the flat netlist and SPEF, or keep that margin.
+* The views carry no derates, and their setup and hold values do not
+  depend on input slew. The top applies its own derates.

@@ -57,17 +57,23 @@ r14     global route  +14.3     0           +5.7       0         n/a    n/a     
 r14     eco (final)   +53.8     0           +2.3       0         0      7,012             r14_trimmed_tree.rst
 s05     sign-off      +55.2     0           +2.3       n/a       0      7,012             s05_signoff.rst
 b02     sign-off      +55.2     0           +2.3       n/a       0      7,012             b02_rebuild.rst
+r15     cts           +23.7     0           +9.4       n/a       n/a    7,019             r15_sink_cap.rst
+r15     route         +8.2      0           +5.3       0         0      n/a               r15_sink_cap.rst
+r15     eco (final)   +34.0     0           +10.1      0         0      n/a               r15_sink_cap.rst
+s06     sign-off      +36.9     0           +8.7       n/a       0      7,031             s06_signoff.rst
 ======  ============  ========  ==========  =========  ========  =====  ================  ===============
 
 The sign-off rows (s01 on the r08 layout, s02 on r10, s03 on r11, s04 on
-r13, s05 on r14) give the command's figures over every mode and corner,
+r13, s05 on r14, s06 on r15) give the command's figures over every mode and corner,
 and its DRC deck's marker count in the windows it ran (rule M6.W.3 in
 s02). Rows b01 and b02 are ``make signoff`` from a clean checkout of the r11
 and the r14 flow, which rebuilt those layouts with the same figures
 (b02: the same final netlist byte for byte). The flow rows' cell area from r13 on
 is the command's; r13 and r14 report no cell area at global route. The own
-checks are recorded in c01_own_checks.rst (r10, r11) and
-c02_own_checks.rst (r14).
+checks are recorded in c01_own_checks.rst (r10, r11),
+c02_own_checks.rst (r14) and c03_own_checks.rst (r15). From r15 on the
+outline and the pins are frozen, capture mode is timed, and the route row
+is the extraction before the ECO.
 
 2. Checks
 =========
@@ -107,6 +113,13 @@ also holds each insertion to its window's floor. On r14 it met all 13
 targets, with the core tree at 344.8 ps, the register clock at 407.0 ps
 and 72.4 ps of setup slack into the macros (r14_trimmed_tree.rst).
 
+The script then gained a cap on the latest sink of each tree, and failed on
+r14, whose latest core sink (a tag macro of engine 3) came in at 375.2 ps.
+From r15 the core tree's root delay is aimed at the latest sink and only
+the port registers' leaves are delayed further. On r15 it met all 13
+targets, with the latest core sink at 343.1 ps, the port registers at
+335.2 ps and the register clock at 406.9 ps (r15_sink_cap.rst).
+
 3. Sign-off checks on r10
 =========================
 
@@ -139,7 +152,7 @@ drc, lvs, power, IR and function checks were not run.
 tag macros stand in four columns with the engine channels between each
 facing pair, and the counter banks stand in the east strip.
 
-``umon_route.png`` shows the final routed database of r14 with fill
+``umon_route.png`` shows the final routed database of r15 with fill
 (``make route-picture``), with the supply nets hidden. The densest wiring
 lies in the engine channels and around the counter banks in the east
 strip.

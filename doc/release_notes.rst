@@ -1,0 +1,92 @@
+.. ===========================================================================
+.. release_notes.rst
+.. Release 1.0 of the umon block
+.. ===========================================================================
+
+==============================
+Bussum-UMON release 1.0
+==============================
+
+1 Release
+=========
+
+Release 1.0 is the ``umon`` block as laid out in run r15, built by the
+flow of commit e3a71ac from the RTL frozen at commit b541d83. It is one
+flat hard macro in ASAP7 at 800 MHz, 313.20 x 211.68 um, with 16 tag
+macros, 4 counter macros and 48,977 logic cells. The run s06 gave SIGNOFF
+PASS on it in all four modes at SS, TT and FF.
+
+2 Deliverables
+==============
+
+The deliverables are listed below. The small views are committed, and
+``make handoff`` builds them with the layout files from the final database.
+
+=============================  ==================================================
+Deliverable                    Where
+=============================  ==================================================
+GDS, final netlist, SPEF       ``build/umon/handoff/umon.gds``, ``umon.v``,
+                               ``umon.spef`` (not committed; checksums in
+                               ``handoff/manifest.txt``)
+Abstract LEF                   ``handoff/umon.lef``, with the frozen pin order
+Liberty views                  ``handoff/umon_func_{ss,tt,ff}.lib``,
+                               ``umon_shift_{ss,ff}.lib``,
+                               ``umon_capture_{ss,ff}.lib``
+Constraints                    ``handoff/umon_{func,shift,capture,bist}.sdc``,
+                               each standing alone
+Scan description               ``handoff/umon_scan.stil``
+Pin table                      ``handoff/umon_pins.csv``
+Integration note               *Bussum-UMON integration notes*
+Specification and interface    *Bussum-UMON block specification*,
+                               *Bussum-UMON ports and registers*
+=============================  ==================================================
+
+3 Runs
+======
+
+The runs behind the release are listed below, each with its record in
+``runs/``.
+
+======  ======================================================================
+Run     What it gave
+======  ======================================================================
+r15     The layout: targets 13 of 13, latest core sink 343.1 ps, port
+        registers 335.2 ps, register clock 406.9 ps, skew 47.9 ps
+s06     SIGNOFF PASS, 31 checks, setup +36.9 ps, hold +8.7 ps, recorded in
+        ``runs/signoff.csv``
+s07     ``signoff run --release`` on the same files
+c03     The own checks on r15, and each seen failing on a bad input
+mutA_1  The bench's new tests: mutants 91 and 109 caught, 99 redundant
+b04     ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
+        commit e3a71ac
+======  ======================================================================
+
+4 Checks run
+============
+
+The sign-off command ran every check of its block kind: lock, rebuilt,
+design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+crossings, frozen, placement, macros, grid, routing, power, IR, DRC, LVS,
+corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions, goals and faults. The project's own checks ran beside it: the
+target script, scan shift and capture on the final netlist, the four-state
+simulations of the RTL and the synthesised netlist, the constraint, layout
+and floorplan checks, the views check, and the comparison of the rebuilt
+GDS, netlist and SPEF with the manifest.
+
+5 Checks not run or not judged
+==============================
+
+The items below were not run or not judged, and are not signed off:
+
+- Antenna rules, which the kit does not have.
+- LVS with device extraction. The kit has no LVS deck, so the GDS's metal
+  and vias were traced to the cells' pins only.
+- DRC on the whole die. The deck ran on 141 of its 704 windows.
+- Hardened-block levels, since the block holds no hardened block.
+- ATPG. No tool read the scan description, and capture was simulated for
+  function only, at zero delay.
+- Any timing of the macros beyond their typical abstract views. Macro
+  paths, power and IR drop are estimates.
+- Hold at a chip top through the Liberty views, which give one
+  clock-to-output arc a port.

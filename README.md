@@ -13,60 +13,104 @@ engines.
 
 ![Routed layout](runs/umon_route.png)
 
-## Status
+## Status: release 1.0
 
-The block reached **SIGNOFF PASS** in run s05 (29 checks passed, on the
-r14 layout), and the project's own target script met all 13 of its targets
-on the same layout, so the block is signed off at its targets. The own
-scan shift, four-state, floorplan and constraint checks passed on it too
-(c02). `make signoff` from a clean checkout rebuilt the same netlist byte
-for byte and passed again with the same figures (b02). `signoff/pending` has no row. The table below gives each target of
-the specification against the latest measured figure and the run that gave
-it. Figures that rest on the abstract macro views are estimates.
+Release 1.0 is the layout of run r15, built by the flow of commit e3a71ac.
+It reached **SIGNOFF PASS** in run s06 (31 checks passed, in the four modes
+func, shift, capture and bist at SS, TT and FF), with the outline and pins
+frozen and judged by the command, and every committed hand-off view equal to
+the one rebuilt. The project's own target script met all 13 of its targets
+on r15, every sink of both clock trees under its cap included, and the own
+scan shift and capture, four-state, floorplan, constraint and views checks
+passed (c03). `signoff/pending` has no row. The table below gives each
+target of the specification against the measured figure and the run that
+gave it. Figures that rest on the abstract macro views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, every mode, SS, TT and FF, 5% OCV, 38 ps uncertainty | >= 0 at 1.25 ns | +55.2 ps (func, SS) | s05 |
-| Hold slack, every mode and corner, 10 ps uncertainty | >= 0 | +2.3 ps (func and shift, FF) | s05 |
-| Setup slack into and out of every macro | >= 60 ps | 72.4 ps in, 110.8 ps out | r14 |
-| Starting utilization | 52% | 52.0% | r14 |
-| SLVT share of cells | <= 32% | 2.3% | r14 |
-| Core clock insertion at the port registers, SS | 330 to 350 ps (the neighbours balance to it) | 344.8 ps | r14 (s05: 345 ps) |
-| Register clock insertion at the port registers, SS | 400 to 420 ps | 407.0 ps | r14 (s05: 407 ps) |
-| Core clock skew over all sinks, macros included | <= 80 ps | 56.3 ps | r14 |
-| Hold buffers | < 10% of cell area | 3.7% | r14 |
-| Signal routing layers | M1 to M7 | M2 to M7 | s05, r14 |
-| Static IR drop per rail | <= 3% | 1.69% (estimate) | s05 |
-| DRC | no class of error beyond a stock block's | pass (141 of 704 windows) | s05 |
-| LVS | every pin on its net | pass (metal traced, no device extraction) | s05 |
-| Samples per cycle, classes evenly loaded | >= 1.99 | 2.00 | s05 bench |
-| One class alone | >= 0.495 | 0.50 | s05 bench |
-| Sample to count, no contention | <= 10 cycles | 6 | s05 bench |
-| Memory test, complete run, on the netlist | <= 20,000 cycles | 1,288 | s05 bench, gatesim |
-| Scan chains | 8, lengths within 5% | 7 of 550, 1 of 551 | c02 (final netlist) |
-| Coverage, lines and branches | >= 90% | 98.4%, 97.6% | s05 |
-| Mutants caught, all and control | >= 85%, >= 70% | 100%, 85.0% | s05 |
-| Logic cells | about 50,000 (estimate) | 48,977 | s05 |
+| Setup slack, every mode, SS, TT and FF, 5% OCV, 38 ps uncertainty | >= 0 at 1.25 ns | +36.9 ps (func and bist, SS) | s06 |
+| Hold slack, every mode and corner, 10 ps uncertainty | >= 0 | +8.7 ps (shift and capture, FF), +9.4 ps (func, FF) | s06 |
+| Setup slack into and out of every macro | >= 60 ps | 69.9 ps in, 105.2 ps out | r15 |
+| Die area (frozen outline, 313.20 x 211.68 um) | 66,290 to 66,310 um2 | 66,298 um2 | s06 |
+| Starting utilization (measured, outline frozen) | about 52% | 52.0% | r15 |
+| SLVT share of cells | <= 32% | 2.3% | r15 |
+| Core clock, latest sink, SS (mean of early and late) | <= 350 ps | 343.1 ps (a tag macro of engine 3) | r15 |
+| Core clock at the port registers, SS (the neighbours balance to it) | 330 to 350 ps | 335.2 ps | r15 |
+| Register clock, latest sink, SS | <= 420 ps | 409.2 ps | r15 |
+| Register clock at the port registers, SS | 400 to 420 ps | 406.9 ps | r15 |
+| Core clock skew over all sinks, macros included | <= 80 ps | 47.9 ps | r15 |
+| Hold buffers | < 10% of cell area | 3.9% | r15 |
+| Signal routing layers | M1 to M7 | M2 to M7 | s06, r15 |
+| Static IR drop per rail | <= 3% | 1.69% (estimate) | s06 |
+| DRC | no class of error beyond a stock block's | pass (141 of 704 windows) | s06 |
+| LVS | every pin on its net | pass (metal traced, no device extraction) | s06 |
+| Samples per cycle, classes evenly loaded | >= 1.99 | 2.00 | s06 bench |
+| One class alone | >= 0.495 | 0.50 | s06 bench |
+| Sample to count, no contention | <= 10 cycles | 6 | s06 bench |
+| Memory test, complete run, on the netlist | <= 20,000 cycles | 1,288 | s06 bench, gatesim |
+| Scan chains | 8, lengths within 5% | 7 of 550, 1 of 551 | c03 (final netlist) |
+| Coverage, lines and branches | >= 90% | 98.4%, 97.6% | s06 |
+| Mutants caught, all and control | >= 85%, >= 70% | 100%, 95.0% | s06 |
+| Logic cells | about 50,000 (estimate) | 48,977 | s06 |
+
+The hand-off set is committed in `handoff/` (abstract LEF, Liberty views,
+stand-alone SDC a mode, scan description, pin table and manifest), made by
+`make handoff` from the r15 layout. The GDS, netlist and SPEF are not
+committed; the manifest holds their checksums. The chip team's note is
+*Bussum-UMON integration notes*, and the release note lists the
+deliverables, the runs and the checks run and not run.
+
+The flow's last hold figure and the command's now agree in functional
+mode: `flow/final.tcl` read +10.1 ps at FF on r15 and s06 +9.4 ps. On r14
+the ECO had read 10.1 ps against the command's 2.3 ps, because the macro
+margin's setup uncertainty on the macro clock pins replaced their hold
+uncertainty. In shift and capture mode the flow read +10.2 ps and s06
++8.7 ps; see the weaknesses.
+
+The command's `clock_skew_ns` (313.1 ps in s06, 349.3 ps in s05) is the
+widest spread of register clock latency within one clock at one corner,
+each latency midway between early and late arrival, with macro pins left
+out and the divider's flip-flop counted. It is set by the divider's
+flip-flop beside the clock pin (29.3 ps at SS) against the latest core
+register (342.4 ps, a way mask register), from the `sink` lines of the
+run's functional SS timing, so it measures the divider's place and not the
+tree's balance. The target script's skew over every core sink, macros
+included and the divider left out, is 47.9 ps.
 
 Known weaknesses, none of them a failed check:
 
-- Three control mutants survive the bench: 91 (read-arbitration order,
-  which the specification leaves free), 99 (`!bist_mode` in port_free,
-  which nothing reaches during a test) and 109 (an allocator adder node
-  that needs cross products near 2^24, beyond the bench's time budget).
+- Control mutant 99 (`!bist_mode` stuck at 1 in the port arbitration of
+  counter bank 2) survives because the term is redundant. The control unit
+  holds the count-read agent from the edge that takes a memory test request
+  until the test ends, and the allocator is idle before a test starts and
+  cannot start during one, so no bank sees a read request while its collar
+  is in test position. The bist run reads a count on every bank during a
+  test and checks that the read is held and returns zero.
+- In shift and capture mode OpenSTA in the flow passes no clock edge
+  through the clock gates, whose SE pin is then held high, so the 1,216
+  registers behind them are untimed in the flow's test-mode hold repair.
+  The command times them: +8.7 ps against the flow's +10.2 ps.
+- The Liberty views carry one clock-to-output arc for each output, the
+  latest, which a top also reads for hold. The earliest change comes a
+  median 11.0 ps sooner, and up to 132.5 ps sooner at `smp0_ready` (views
+  check on r15). The views carry no derates, and the AXI4-Lite ports are
+  timed against `clk` with two core cycles for setup.
+- The port registers arrive 20.3 ps after the mean of all core registers
+  (r15), because only their leaves are delayed. Sign-off's port budgets
+  count from the register nearest that mean, so the `axi_phase` output,
+  whose flip-flop now launches later, is the worst setup path (+36.9 ps).
+- The tree stage aims through the estimate's offset from the extraction,
+  measured at 40.1 to 50.9 ps on earlier trees. The far-branch upsizing in
+  the tree stage had nothing to do on r15 and is untried on a layout.
 - The bench's fault runs assume 8 engines.
 - RTL simulation derives the register clock from a flip-flop, so
   cross-domain latencies differ from the delayed netlist by one register
   cycle; the handshakes hold.
-- The sign-off command's `clock_skew_ns` reads 349 ps (s05) against the
-  target script's 56.3 ps over the core sinks; how the command forms it was
-  not traced, and it has no limit.
-- DRC ran on 141 of the 704 windows, as the command samples them, and the
-  kit has no LVS deck (metal traced to the pins only).
-- Hold is thin: +2.3 ps at the fast corner after the flow's 10 ps ECO
-  margin. A top that reads the block's views should keep its own margin.
-- Scan capture mode is not simulated; the own scan check covers shift
-  only.
+- DRC ran on 141 of the 704 windows, as the command samples them. The kit
+  has no LVS deck and no antenna rules (metal traced to the pins only).
+- The capture test is a zero-delay simulation of one edge against the
+  synthesised netlist. No ATPG tool has read the scan description, and
+  capture is not offered at speed.
 
 The RTL is frozen at commit b541d83 (block specification, section 12).
 Coverage (98.4% of lines, 97.6% of branches) and mutants run in CI.
@@ -77,8 +121,14 @@ Coverage (98.4% of lines, 97.6% of branches) and mutants run in CI.
 |---|---|
 | `make ci` | The test command: sign-off function checks, the flow through global placement with its own checks, and the early sign-off on the placed database |
 | `make cts` | Synthesis, floorplan, grid, placement with scan, clock tree |
-| `make gds`, `make views` | The rest of the flow to GDS with the ECO stage, then the abstract LEF and a Liberty view a corner |
-| `make signoff` | Every stage from a clean build to GDS and the views, then `signoff run`, the target script, the scan shift simulation and the four-state checks |
+| `make gds` | The rest of the flow to GDS, with the ECO stage |
+| `make handoff` | The hand-off set of the final layout under `build/umon/handoff`; `make handoff-update` copies the small views into `handoff/` |
+| `make targets`, `make own-checks`, `make views-check` | The target script, the scan shift and capture and four-state checks, and the views check |
+| `make signoff` | Every stage from a clean build to GDS and the hand-off set, then `signoff run` (`SIGNOFF_ARGS=--release` for a release), the target script, the own checks, the views check, and `make handoff-match`, which compares the rebuilt GDS, netlist and SPEF with the committed manifest |
+
+A release is rebuilt from a clean checkout by
+`make signoff SIGNOFF_ARGS=--release`, which takes about two hours at eight
+threads.
 
 Required tools: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator,
 Icarus Verilog, KLayout, GNU make, Python 3, the ASAP7 platform of
@@ -93,5 +143,6 @@ signed off.
 | `doc/umon_spec.rst` | Block specification: units, pipeline, memories, clocks, resets, budgets, floorplan, clock tree, grid, test |
 | `doc/interface.rst` | Ports, registers, counting, allocation and memory test as seen at the ports |
 | `doc/design_review.rst` | Findings of the plan reviews, their fixes and tests |
-| `doc/integration.rst` | Integration notes: hand-off views, BIST and scan use |
+| `doc/integration.rst` | Integration notes: hand-off set, placement, clock, resets, BIST and scan use |
+| `doc/release_notes.rst` | Release 1.0: deliverables, runs, checks run and not run |
 | `runs/README.rst` | The table of runs and the record of each decisive run |
