@@ -74,6 +74,17 @@ Each check was run on a bad input and failed on it:
 
 - The target script's latest-sink cap on the r14 database (375.2 ps
   against 350 ps, runs/r15_sink_cap.rst).
+- The floorplan stage, in a scratch clone, with ``axi_phase`` left out of
+  the pin table and then renamed in it::
+
+      Error: floorplan.tcl, 238 port axi_phase is missing from flow/umon_pins.csv
+      Error: floorplan.tcl, 234 pin table row axi_phasex matches no port
+
+- The floorplan check on the r15 placed database against a pin table with
+  ``axi_phase`` moved by one track::
+
+      FAIL axi_phase at 249.468 0.042, 0.024 x 0.084 um on M5 (south), table 249.708 0.042, 0.024 x 0.084 um on M5 (south)
+      FAIL check_floorplan: 1 of 5466 checks failed
 
 4. Not checked
 ==============
