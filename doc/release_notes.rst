@@ -54,7 +54,8 @@ r15     The layout: targets 13 of 13, latest core sink 343.1 ps, port
         registers 335.2 ps, register clock 406.9 ps, skew 47.9 ps
 s06     SIGNOFF PASS, 31 checks, setup +36.9 ps, hold +8.7 ps, recorded in
         ``runs/signoff.csv``
-s07     ``signoff run --release`` on the same files
+s07     ``signoff run --release`` on the same files: SIGNOFF PASS, 32 checks,
+        nothing open
 c03     The own checks on r15, and each seen failing on a bad input
 mutA_1  The bench's new tests: mutants 91 and 109 caught, 99 redundant
 b04     ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of

@@ -95,7 +95,19 @@ gave 378.096 - 28.778 = 349.318 ps, with a lockup latch latest. The target
 script's skew over every core sink, macros included and the divider left
 out, is 47.9 ps on r15.
 
-5. Not met and not checked
+5. Release run s07
+==================
+
+``signoff run signoff/umon.toml --release --out build/signoff/s07`` ran
+afterwards in the same clone on the same files, with ``runs/signoff.csv``
+as recorded by s06. It took 28 minutes on a loaded machine and gave the
+same figures::
+
+    PASS  rebuilt      14 of 14 items passed, 1 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS umon: 32 passed; not applicable: antenna, levels
+
+6. Not met and not checked
 ==========================
 
 Nothing failed. The target script met 13 of 13 targets on r15 and the own

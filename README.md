@@ -19,7 +19,8 @@ Release 1.0 is the layout of run r15, built by the flow of commit e3a71ac.
 It reached **SIGNOFF PASS** in run s06 (31 checks passed, in the four modes
 func, shift, capture and bist at SS, TT and FF), with the outline and pins
 frozen and judged by the command, and every committed hand-off view equal to
-the one rebuilt. The project's own target script met all 13 of its targets
+the one rebuilt. The release run `signoff run --release` on the same files
+(s07) passed as well, with nothing open (32 checks, the record included). The project's own target script met all 13 of its targets
 on r15, every sink of both clock trees under its cap included, and the own
 scan shift and capture, four-state, floorplan, constraint and views checks
 passed (c03). `signoff/pending` has no row. The table below gives each
