@@ -62,7 +62,7 @@ r15     route         +8.2      0           +5.3       0         0      n/a     
 r15     eco (final)   +34.0     0           +10.1      0         0      n/a               r15_sink_cap.rst
 s06     sign-off      +36.9     0           +8.7       n/a       0      7,031             s06_signoff.rst
 s07     sign-off      +36.9     0           +8.7       n/a       0      7,031             s06_signoff.rst
-b03     route         +34.0     0           +10.1      0         0      n/a               b03_rebuild.rst
+b03     eco (final)   +34.0     0           +10.1      0         0      n/a               b03_rebuild.rst
 ======  ============  ========  ==========  =========  ========  =====  ================  ===============
 
 The sign-off rows (s01 on the r08 layout, s02 on r10, s03 on r11, s04 on
