@@ -20,7 +20,7 @@ usage() {
 while [ $# -gt 0 ]; do
   case "$1" in
     --views) stage=views; shift ;;
-    --run)   run=${2:?}; shift 2 ;;
+    --run)   [ $# -ge 2 ] || usage; run=$2; shift 2 ;;
     *)       usage ;;
   esac
 done
