@@ -58,8 +58,12 @@ s07     ``signoff run --release`` on the same files: SIGNOFF PASS, 32 checks,
         nothing open
 c03     The own checks on r15, and each seen failing on a bad input
 mutA_1  The bench's new tests: mutants 91 and 109 caught, 99 redundant
+b03     ``make gds handoff`` from a clean checkout: the GDS, netlist, SPEF and
+        all 14 views byte for byte
 b04     ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
-        commit e3a71ac
+        commit e3a71ac: SIGNOFF PASS, 32 checks, targets 13 of 13, own
+        checks, views check and manifest match passed (the steps after
+        the GDS ran by hand after a fix to the hand-off script)
 ======  ======================================================================
 
 4 Checks run

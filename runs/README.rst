@@ -63,6 +63,7 @@ r15     eco (final)   +34.0     0           +10.1      0         0      n/a     
 s06     sign-off      +36.9     0           +8.7       n/a       0      7,031             s06_signoff.rst
 s07     sign-off      +36.9     0           +8.7       n/a       0      7,031             s06_signoff.rst
 b03     eco (final)   +34.0     0           +10.1      0         0      n/a               b03_rebuild.rst
+b04     sign-off      +36.9     0           +8.7       n/a       0      7,031             b04_release.rst
 ======  ============  ========  ==========  =========  ========  =====  ================  ===============
 
 The sign-off rows (s01 on the r08 layout, s02 on r10, s03 on r11, s04 on
@@ -72,7 +73,9 @@ s02). Rows b01 and b02 are ``make signoff`` from a clean checkout of the r11
 and the r14 flow, which rebuilt those layouts with the same figures
 (b02: the same final netlist byte for byte). Row b03 rebuilt r15 from a
 clean checkout, its GDS, netlist, SPEF and every hand-off view byte for
-byte, and s07 is the release run of the command on r15. The flow rows' cell area from r13 on
+byte, and s07 is the release run of the command on r15. Row b04 is the
+release rebuild, ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout, finished by hand after its hand-off step was fixed. The flow rows' cell area from r13 on
 is the command's; r13 and r14 report no cell area at global route. The own
 checks are recorded in c01_own_checks.rst (r10, r11),
 c02_own_checks.rst (r14) and c03_own_checks.rst (r15). From r15 on the

@@ -20,7 +20,13 @@ It reached **SIGNOFF PASS** in run s06 (31 checks passed, in the four modes
 func, shift, capture and bist at SS, TT and FF), with the outline and pins
 frozen and judged by the command, and every committed hand-off view equal to
 the one rebuilt. The release run `signoff run --release` on the same files
-(s07) passed as well, with nothing open (32 checks, the record included). The project's own target script met all 13 of its targets
+(s07) passed as well, with nothing open (32 checks, the record included).
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout (b04) rebuilt
+the layout, whose GDS, netlist and SPEF match the committed manifest, and
+passed the release, the targets and every own check with the same
+figures. Its hand-off step stopped on an empty run name, was fixed
+(commit 4cbe8b2), and the remaining steps ran by hand on the same build
+(runs/b04_release.rst). The project's own target script met all 13 of its targets
 on r15, every sink of both clock trees under its cap included, and the own
 scan shift and capture, four-state, floorplan, constraint and views checks
 passed (c03). `signoff/pending` has no row. The table below gives each
