@@ -192,8 +192,8 @@ targets-bad: $(BUILD_DIR)/4_place.odb
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# The set goes to $(BUILD_DIR)/handoff: Liberty views of each mode and
-# corner, the abstract LEF, a stand-alone SDC a mode, the scan description,
+# The set goes to $(BUILD_DIR)/handoff: early and late Liberty views of each
+# mode and corner, the abstract LEF, a stand-alone SDC a mode, the scan description,
 # the pin table, the GDS, netlist and SPEF, and a manifest of checksums.
 # views builds the small views alone. handoff-update copies the small views
 # and the manifest into handoff/ for committing.
@@ -201,7 +201,7 @@ HANDOFF_DIR   := $(BUILD_DIR)/handoff
 HANDOFF_RUN   ?=
 HANDOFF_FILES := umon.lef umon_pins.csv umon_scan.stil manifest.txt \
                  $(foreach mode,func shift capture bist,umon_$(mode).sdc) \
-                 $(foreach view,func_ss func_tt func_ff shift_ss shift_ff capture_ss capture_ff,umon_$(view).lib)
+                 $(foreach view,func_ss func_tt func_ff shift_ss shift_ff capture_ss capture_ff,umon_$(view)_early.lib umon_$(view)_late.lib)
 
 views: $(BUILD_DIR)/6_final.gds
 	scripts/handoff.sh --views
@@ -214,6 +214,7 @@ handoff-update:
 	  [ -s $(HANDOFF_DIR)/$$file ] || { echo "$(HANDOFF_DIR)/$$file not found; run make handoff" >&2; exit 1; }; \
 	done
 	@mkdir -p handoff
+	rm -f handoff/*.lib
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) handoff/
 
 # The committed views as a chip top reads them, against the flat timing of

@@ -91,19 +91,32 @@ python3 scripts/handoff_sdc.py --arrivals "$work" --out "$out" $modes | tee "$lo
 # Liberty and LEF
 # ------------------------------------------------------------------------------
 
+# The timing model and the LEF, then the measured bounds of each view in a
+# session of its own, then the early and late Liberty views from both.
 jobs=()
+bounds=()
 for view in $views; do
   mode=${view%:*}
   corner=${view#*:}
+  lower=$(echo "$corner" | tr A-Z a-z)
   lef=""
   [ "$view" = func:SS ] && lef="VIEW_LEF=$out/umon.lef"
   jobs+=("views_${mode}_$corner VIEW_MODE=$mode VIEW_CORNER=$corner${lef:+ $lef}")
+  bounds+=("views_bounds_${mode}_$corner VIEW_MODE=$mode VIEW_CORNER=$corner VIEW_RAW=$work/umon_${mode}_$lower.raw.lib VIEW_BOUNDS=$work/bounds_${mode}_$lower.txt")
 done
 run_jobs flow/views.tcl "${jobs[@]}"
+run_jobs flow/views_bounds.tcl "${bounds[@]}"
+rm -f "$logs/views_liberty.log"
 for view in $views; do
   mode=${view%:*}
-  corner=$(echo "${view#*:}" | tr A-Z a-z)
-  [ -s "$out/umon_${mode}_$corner.lib" ] || fail "no Liberty view for $view"
+  corner=${view#*:}
+  lower=$(echo "$corner" | tr A-Z a-z)
+  python3 scripts/views_liberty.py --raw "$work/umon_${mode}_$lower.raw.lib" \
+    --bounds "$work/bounds_${mode}_$lower.txt" --mode "$mode" --corner "$corner" --out "$out" \
+    | tee -a "$logs/views_liberty.log" || fail "Liberty views of $view"
+  for side in early late; do
+    [ -s "$out/umon_${mode}_${lower}_$side.lib" ] || fail "no $side Liberty view for $view"
+  done
 done
 [ -s "$out/umon.lef" ] || fail "no abstract LEF"
 

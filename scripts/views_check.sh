@@ -50,12 +50,19 @@ spef=$build/6_final.spef
 for file in "$netlist" "$spef" "$views/umon.lef" "$views/umon_pins.csv"; do
   [ -s "$file" ] || fail "$file not found"
 done
+# Each view is a pair, early and late, or a single file as in release 1.0.
 for view in $selected; do
   mode=${view%:*}
   corner=$(echo "${view#*:}" | tr A-Z a-z)
-  for file in "$views/umon_${mode}_$corner.lib" "$views/umon_$mode.sdc"; do
-    [ -s "$file" ] || fail "$file not found"
-  done
+  base=$views/umon_${mode}_$corner
+  [ -s "$views/umon_$mode.sdc" ] || fail "$views/umon_$mode.sdc not found"
+  if [ -s "${base}_early.lib" ] || [ -s "${base}_late.lib" ]; then
+    for side in early late; do
+      [ -s "${base}_$side.lib" ] || fail "${base}_$side.lib not found"
+    done
+  else
+    [ -s "$base.lib" ] || fail "no Liberty view of $mode $corner in $views"
+  fi
 done
 rm -rf "$out"
 mkdir -p "$out"
@@ -65,7 +72,7 @@ mkdir -p "$out"
 # ------------------------------------------------------------------------------
 
 # A copy of the views with one fault: a LEF pin moved by 1.08 um along the
-# west edge, or the functional slow view written with the port driving cell.
+# west edge, or the functional slow views written with the port driving cell.
 if [ -n "$bad" ]; then
   cp -r "$views" "$out/views"
   views=$out/views
@@ -86,11 +93,20 @@ EOF
       ;;
     driven-view)
       selected=func:SS
-      echo "openroad flow/views.tcl (func SS, driving cell kept) -> $out/driven_view.log"
-      VIEW_MODE=func VIEW_CORNER=SS VIEW_KEEP_DRIVER=1 VIEW_OUT=$out/driven BUILD_DIR=$build \
+      driven=$out/driven
+      mkdir -p "$driven"
+      echo "flow/views.tcl, flow/views_bounds.tcl (func SS, driving cell kept) -> $out/driven_*.log"
+      VIEW_MODE=func VIEW_CORNER=SS VIEW_KEEP_DRIVER=1 VIEW_OUT=$driven BUILD_DIR=$build \
         timeout 1800 openroad -no_init -exit flow/views.tcl > "$out/driven_view.log" 2>&1 \
-        || { tail -20 "$out/driven_view.log"; fail "could not write the driven view"; }
-      cp "$out/driven/umon_func_ss.lib" "$views/umon_func_ss.lib"
+        || { tail -20 "$out/driven_view.log"; fail "could not write the driven model"; }
+      VIEW_MODE=func VIEW_CORNER=SS VIEW_KEEP_DRIVER=1 VIEW_RAW=$driven/umon_func_ss.raw.lib \
+        VIEW_BOUNDS=$driven/bounds_func_ss.txt BUILD_DIR=$build \
+        timeout 1800 openroad -no_init -exit flow/views_bounds.tcl > "$out/driven_bounds.log" 2>&1 \
+        || { tail -20 "$out/driven_bounds.log"; fail "could not measure the driven bounds"; }
+      python3 scripts/views_liberty.py --raw "$driven/umon_func_ss.raw.lib" --bounds "$driven/bounds_func_ss.txt" \
+        --mode func --corner SS --out "$driven" --driven || fail "could not write the driven views"
+      rm -f "$views"/umon_func_ss*.lib
+      cp "$driven"/umon_func_ss_early.lib "$driven"/umon_func_ss_late.lib "$views/"
       ;;
     *)
       usage ;;
@@ -119,7 +135,7 @@ printf '%s\n' "${jobs[@]}" | xargs -P "$threads" -L 1 sh -c '
     CHECK_OUT='"$out"'/$label.txt CHECK_NETLIST='"$netlist"' CHECK_SPEF='"$spef"' \
     timeout 1800 $tool scripts/views_check.tcl > '"$out"'/$label.log 2>&1
   status=$?
-  grep -E "^(FAIL|pins:)" '"$out"'/$label.log | head -20
+  grep -E "^(FAIL|pins:|views:)" '"$out"'/$label.log | head -20
   [ -s '"$out"'/$label.txt ] || { tail -5 '"$out"'/$label.log; exit 255; }
   [ $status -eq 0 ] || exit 1
   exit 0
@@ -136,7 +152,7 @@ for view in $selected; do
   for side in flat view; do
     [ -s "$out/${side}_${mode}_$corner.txt" ] || fail "no $side figures for $mode $corner"
   done
-  python3 scripts/views_check.py --label "$mode $corner" \
+  python3 scripts/views_check.py --label "$mode $corner" --table "$out/table_${mode}_$corner.txt" \
     --flat "$out/flat_${mode}_$corner.txt" --view "$out/view_${mode}_$corner.txt" || status=1
 done
 

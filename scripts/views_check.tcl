@@ -63,8 +63,23 @@ proc constrain_port {port name} {
 if {$side eq "view"} {
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   read_lef $views/umon.lef
-  set library_file $views/umon_${mode}_[string tolower $corner].lib
-  read_liberty $library_file
+
+  # A pair of views is read as the integration notes tell a top to, the
+  # early one for hold and the late one for setup. A single view, as in
+  # release 1.0, serves both.
+  set base $views/umon_${mode}_[string tolower $corner]
+  if {[file exists ${base}_late.lib] && [file exists ${base}_early.lib]} {
+    read_liberty -max ${base}_late.lib
+    read_liberty -min ${base}_early.lib
+    set library_file ${base}_late.lib
+    set library_name umon_${mode}_[string tolower $corner]_late
+    puts "views: read ${base}_late.lib for setup and ${base}_early.lib for hold"
+  } else {
+    read_liberty ${base}.lib
+    set library_file ${base}.lib
+    set library_name umon_${mode}_[string tolower $corner]
+    puts "views: read ${base}.lib for setup and hold"
+  }
   set master [[ord::get_db] findMaster umon]
   if {$master eq "NULL"} { error "umon.lef defines no umon" }
 
@@ -108,7 +123,7 @@ if {$side eq "view"} {
     if {$got_edge ne $edge} { fail "pin $name: not on the $edge edge" }
 
     # Direction against the Liberty view
-    set lib_pin [get_lib_pins -quiet umon_${mode}_[string tolower $corner]/umon/$name]
+    set lib_pin [get_lib_pins -quiet $library_name/umon/$name]
     if {![llength $lib_pin]} { fail "pin $name: not in $library_file"; continue }
     set lib_direction [get_property $lib_pin direction]
     set lef_direction [string tolower [$mterm getIoType]]
@@ -182,6 +197,18 @@ if {$side eq "view"} {
   for {set copy 0} {$copy < $copies} {incr copy} {
     foreach name $timed { constrain_port [get_ports u${copy}_$name] $name }
   }
+
+  # The top's own derates, and the rule that the views state: their arcs
+  # carry the block's derates, so the top sets 1.0 on the block's cells.
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late  1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late  1.05 -net_delay
+  set blocks [get_cells -filter "ref_name == umon" *]
+  foreach type {-cell_delay -cell_check} {
+    set_timing_derate -early 1.0 $type $blocks
+    set_timing_derate -late  1.0 $type $blocks
+  }
 } else {
 
   # ----------------------------------------------------------------------------
@@ -199,16 +226,16 @@ if {$side eq "view"} {
   link_design umon
   read_spef $::env(CHECK_SPEF)
 
-  # The mode's hand-off SDC for clocks, case analysis and exceptions. Port
-  # budgets, drivers, loads, derates and uncertainty are the top's, so they
-  # are left out here as in the view.
+  # The mode's hand-off SDC for clocks, case analysis, exceptions and the
+  # block's derates. Port budgets, drivers, loads and uncertainty are the
+  # top's, so they are left out here as in the view.
   set handle [open $views/umon_$mode.sdc]
   set text [string map [list "\\\n" " "] [read $handle]]
   close $handle
   set kept [file rootname $output].sdc
   set handle [open $kept w]
   foreach line [split $text "\n"] {
-    if {[regexp {^\s*(set_driving_cell|set_input_delay|set_output_delay|set_load|set_timing_derate|set_clock_uncertainty)\M} $line]} continue
+    if {[regexp {^\s*(set_driving_cell|set_input_delay|set_output_delay|set_load|set_clock_uncertainty)\M} $line]} continue
     puts $handle $line
   }
   close $handle
@@ -221,10 +248,11 @@ if {$side eq "view"} {
 # Port figures
 # ------------------------------------------------------------------------------
 
-# Worst slack of the paths from an input or to an output; none where no
-# path exists, as at the unread address bits.
-proc port_slack {port direction side} {
-  set from_to [expr {$direction eq "input" ? "-from" : "-to"}]
+# Worst slack of the paths from an input or to an output that switch the
+# port in one direction; none where no path exists, as at the unread
+# address bits.
+proc port_slack {port direction side rf} {
+  set from_to [expr {$direction eq "input" ? "-${rf}_from" : "-${rf}_to"}]
   set path [find_timing_paths $from_to $port -path_delay $side]
   if {![llength $path]} { return none }
   return [get_property $path slack]
@@ -233,7 +261,8 @@ proc port_slack {port direction side} {
 # For an input, setup is the period less the worst setup slack and hold the
 # negative hold slack, with the port switching at the clock edge. For an
 # output, the clock-to-output delay is the period less the setup slack
-# (latest) and the hold slack (earliest). Each copy is read in turn.
+# (latest) and the hold slack (earliest). Rising and falling ports are
+# judged apart, and each copy is read in turn.
 set handle [open $output w]
 set prefixes {""}
 if {$side eq "view"} {
@@ -244,16 +273,18 @@ foreach prefix $prefixes {
   foreach name $timed {
     set port [get_ports $prefix$name]
     set direction [get_property $port direction]
-    set setup [port_slack $port $direction max]
-    set hold  [port_slack $port $direction min]
-    if {$setup ne "none"} { set setup [expr {$period - $setup}] }
-    if {$direction eq "input"} {
-      set figures [list setup $setup hold [expr {$hold eq "none" ? "none" : -$hold}]]
-    } else {
-      set figures [list latest $setup earliest $hold]
-    }
     set copy [expr {$prefix eq "" ? "flat" : [string trimright $prefix _]}]
-    foreach {kind value} $figures { puts $handle "$copy $name $kind $value" }
+    foreach rf {rise fall} {
+      set setup [port_slack $port $direction max $rf]
+      set hold  [port_slack $port $direction min $rf]
+      if {$setup ne "none"} { set setup [expr {$period - $setup}] }
+      if {$direction eq "input"} {
+        set figures [list setup $setup hold [expr {$hold eq "none" ? "none" : -$hold}]]
+      } else {
+        set figures [list latest $setup earliest $hold]
+      }
+      foreach {kind value} $figures { puts $handle "$copy $name $rf $kind $value" }
+    }
   }
 }
 close $handle

@@ -67,8 +67,9 @@ reason = "scan flip-flops and the eight chains are added after global placement"
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# make handoff writes them from the final layout; the manifest carries the
-# commit, so it is not compared.
+# make handoff writes them from the final layout, with an early and a late
+# Liberty view of each mode and corner; the manifest carries the commit, so
+# it is not compared.
 [[rebuilt]]
 committed = "handoff/umon.lef"
 built     = "$build/handoff/umon.lef"
@@ -98,32 +99,60 @@ committed = "handoff/umon_bist.sdc"
 built     = "$build/handoff/umon_bist.sdc"
 
 [[rebuilt]]
-committed = "handoff/umon_func_ss.lib"
-built     = "$build/handoff/umon_func_ss.lib"
+committed = "handoff/umon_func_ss_early.lib"
+built     = "$build/handoff/umon_func_ss_early.lib"
 
 [[rebuilt]]
-committed = "handoff/umon_func_tt.lib"
-built     = "$build/handoff/umon_func_tt.lib"
+committed = "handoff/umon_func_ss_late.lib"
+built     = "$build/handoff/umon_func_ss_late.lib"
 
 [[rebuilt]]
-committed = "handoff/umon_func_ff.lib"
-built     = "$build/handoff/umon_func_ff.lib"
+committed = "handoff/umon_func_tt_early.lib"
+built     = "$build/handoff/umon_func_tt_early.lib"
 
 [[rebuilt]]
-committed = "handoff/umon_shift_ss.lib"
-built     = "$build/handoff/umon_shift_ss.lib"
+committed = "handoff/umon_func_tt_late.lib"
+built     = "$build/handoff/umon_func_tt_late.lib"
 
 [[rebuilt]]
-committed = "handoff/umon_shift_ff.lib"
-built     = "$build/handoff/umon_shift_ff.lib"
+committed = "handoff/umon_func_ff_early.lib"
+built     = "$build/handoff/umon_func_ff_early.lib"
 
 [[rebuilt]]
-committed = "handoff/umon_capture_ss.lib"
-built     = "$build/handoff/umon_capture_ss.lib"
+committed = "handoff/umon_func_ff_late.lib"
+built     = "$build/handoff/umon_func_ff_late.lib"
 
 [[rebuilt]]
-committed = "handoff/umon_capture_ff.lib"
-built     = "$build/handoff/umon_capture_ff.lib"
+committed = "handoff/umon_shift_ss_early.lib"
+built     = "$build/handoff/umon_shift_ss_early.lib"
+
+[[rebuilt]]
+committed = "handoff/umon_shift_ss_late.lib"
+built     = "$build/handoff/umon_shift_ss_late.lib"
+
+[[rebuilt]]
+committed = "handoff/umon_shift_ff_early.lib"
+built     = "$build/handoff/umon_shift_ff_early.lib"
+
+[[rebuilt]]
+committed = "handoff/umon_shift_ff_late.lib"
+built     = "$build/handoff/umon_shift_ff_late.lib"
+
+[[rebuilt]]
+committed = "handoff/umon_capture_ss_early.lib"
+built     = "$build/handoff/umon_capture_ss_early.lib"
+
+[[rebuilt]]
+committed = "handoff/umon_capture_ss_late.lib"
+built     = "$build/handoff/umon_capture_ss_late.lib"
+
+[[rebuilt]]
+committed = "handoff/umon_capture_ff_early.lib"
+built     = "$build/handoff/umon_capture_ff_early.lib"
+
+[[rebuilt]]
+committed = "handoff/umon_capture_ff_late.lib"
+built     = "$build/handoff/umon_capture_ff_late.lib"
 
 # ----------------------------------------------------------------------------
 # Ports the specification leaves out
