@@ -7,12 +7,14 @@ source [file join [file dirname [info script]] settings.tcl]
 
 # write_timing_model leaves out the derates and writes the latest
 # clock-to-output delay alone. This session measures what the Liberty views
-# carry instead: for each output the earliest and the latest change at each
-# load of the model's table, and for each input the setup and hold
-# requirement, all with the block's derates and against clk at the pin.
+# carry instead, at one load of the model's table: for each output the
+# earliest and the latest change, and at the first load also the setup and
+# hold requirement of each input, all with the block's derates and against
+# clk at the pin.
 set mode    $::env(VIEW_MODE)
 set corner  $::env(VIEW_CORNER)
 set raw     $::env(VIEW_RAW)
+set index   $::env(VIEW_LOAD_INDEX)
 set output  $::env(VIEW_BOUNDS)
 set handoff_dir $build_dir/handoff
 set keep_driver [expr {[info exists ::env(VIEW_KEEP_DRIVER)] && $::env(VIEW_KEEP_DRIVER)}]
@@ -96,36 +98,43 @@ proc port_slack {port direction side rf} {
   return [get_property $path slack]
 }
 
+# Each load is measured in a session of its own, set before the first
+# timing update. After set_load on a port whose net has extracted
+# parasitics, the incremental update gave scan_out[2] 534.6 ps at 5.76 fF
+# where a fresh session gives 542.2 ps, so the tables came out optimistic.
+if {$index < 0 || $index >= [llength $loads]} { error "load index $index is off the axis" }
+set load [lindex $loads $index]
+set_load $load $outputs
+
 set handle [open $output.new w]
-puts $handle "# mode $mode corner $corner period $period loads [join $loads ,]"
-foreach port $inputs {
-  set name [get_full_name $port]
-  foreach rf {rise fall} {
-    set setup [port_slack $port input max $rf]
-    set hold  [port_slack $port input min $rf]
-    if {$setup ne "none"} { set setup [format %.5f [expr {$period - $setup}]] }
-    if {$hold ne "none"} { set hold [format %.5f [expr {-$hold}]] }
-    puts $handle "$name setup $rf - $setup"
-    puts $handle "$name hold $rf - $hold"
-  }
-}
-for {set index 0} {$index < [llength $loads]} {incr index} {
-  set_load [lindex $loads $index] $outputs
-  foreach port $outputs {
+puts $handle "# mode $mode corner $corner period $period loads [join $loads ,] index $index"
+if {$index == 0} {
+  foreach port $inputs {
     set name [get_full_name $port]
     foreach rf {rise fall} {
-      set latest   [port_slack $port output max $rf]
-      set earliest [port_slack $port output min $rf]
-      if {$latest ne "none"} { set latest [format %.5f [expr {$period - $latest}]] }
-      if {$earliest ne "none"} { set earliest [format %.5f $earliest] }
-      puts $handle "$name latest $rf $index $latest"
-      puts $handle "$name earliest $rf $index $earliest"
-      puts $handle "$name latest_slew $rf $index [format %.5f [get_property $port slew_max_$rf]]"
-      puts $handle "$name earliest_slew $rf $index [format %.5f [get_property $port slew_min_$rf]]"
+      set setup [port_slack $port input max $rf]
+      set hold  [port_slack $port input min $rf]
+      if {$setup ne "none"} { set setup [format %.5f [expr {$period - $setup}]] }
+      if {$hold ne "none"} { set hold [format %.5f [expr {-$hold}]] }
+      puts $handle "$name setup $rf - $setup"
+      puts $handle "$name hold $rf - $hold"
     }
+  }
+}
+foreach port $outputs {
+  set name [get_full_name $port]
+  foreach rf {rise fall} {
+    set latest   [port_slack $port output max $rf]
+    set earliest [port_slack $port output min $rf]
+    if {$latest ne "none"} { set latest [format %.5f [expr {$period - $latest}]] }
+    if {$earliest ne "none"} { set earliest [format %.5f $earliest] }
+    puts $handle "$name latest $rf $index $latest"
+    puts $handle "$name earliest $rf $index $earliest"
+    puts $handle "$name latest_slew $rf $index [format %.5f [get_property $port slew_max_$rf]]"
+    puts $handle "$name earliest_slew $rf $index [format %.5f [get_property $port slew_min_$rf]]"
   }
 }
 close $handle
 file rename -force $output.new $output
-puts "wrote $output ([llength $inputs] inputs, [llength $outputs] outputs, [llength $loads] loads)"
+puts "wrote $output (load $load fF, [llength $inputs] inputs, [llength $outputs] outputs)"
 exit

@@ -91,8 +91,10 @@ python3 scripts/handoff_sdc.py --arrivals "$work" --out "$out" $modes | tee "$lo
 # Liberty and LEF
 # ------------------------------------------------------------------------------
 
-# The timing model and the LEF, then the measured bounds of each view in a
-# session of its own, then the early and late Liberty views from both.
+# The timing model and the LEF, then the measured bounds of each view and
+# load of its table in a session of its own, then the early and late
+# Liberty views from both. The table has seven loads (views_liberty.py
+# stops on any other count).
 jobs=()
 bounds=()
 for view in $views; do
@@ -102,7 +104,9 @@ for view in $views; do
   lef=""
   [ "$view" = func:SS ] && lef="VIEW_LEF=$out/umon.lef"
   jobs+=("views_${mode}_$corner VIEW_MODE=$mode VIEW_CORNER=$corner${lef:+ $lef}")
-  bounds+=("views_bounds_${mode}_$corner VIEW_MODE=$mode VIEW_CORNER=$corner VIEW_RAW=$work/umon_${mode}_$lower.raw.lib VIEW_BOUNDS=$work/bounds_${mode}_$lower.txt")
+  for index in 0 1 2 3 4 5 6; do
+    bounds+=("views_bounds_${mode}_${corner}_$index VIEW_MODE=$mode VIEW_CORNER=$corner VIEW_RAW=$work/umon_${mode}_$lower.raw.lib VIEW_LOAD_INDEX=$index VIEW_BOUNDS=$work/bounds_${mode}_${lower}_$index.txt")
+  done
 done
 run_jobs flow/views.tcl "${jobs[@]}"
 run_jobs flow/views_bounds.tcl "${bounds[@]}"
@@ -112,7 +116,7 @@ for view in $views; do
   corner=${view#*:}
   lower=$(echo "$corner" | tr A-Z a-z)
   python3 scripts/views_liberty.py --raw "$work/umon_${mode}_$lower.raw.lib" \
-    --bounds "$work/bounds_${mode}_$lower.txt" --mode "$mode" --corner "$corner" --out "$out" \
+    --bounds "$work/bounds_${mode}_${lower}"_?.txt --mode "$mode" --corner "$corner" --out "$out" \
     | tee -a "$logs/views_liberty.log" || fail "Liberty views of $view"
   for side in early late; do
     [ -s "$out/umon_${mode}_${lower}_$side.lib" ] || fail "no $side Liberty view for $view"

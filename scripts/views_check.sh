@@ -99,11 +99,15 @@ EOF
       VIEW_MODE=func VIEW_CORNER=SS VIEW_KEEP_DRIVER=1 VIEW_OUT=$driven BUILD_DIR=$build \
         timeout 1800 openroad -no_init -exit flow/views.tcl > "$out/driven_view.log" 2>&1 \
         || { tail -20 "$out/driven_view.log"; fail "could not write the driven model"; }
-      VIEW_MODE=func VIEW_CORNER=SS VIEW_KEEP_DRIVER=1 VIEW_RAW=$driven/umon_func_ss.raw.lib \
-        VIEW_BOUNDS=$driven/bounds_func_ss.txt BUILD_DIR=$build \
-        timeout 1800 openroad -no_init -exit flow/views_bounds.tcl > "$out/driven_bounds.log" 2>&1 \
-        || { tail -20 "$out/driven_bounds.log"; fail "could not measure the driven bounds"; }
-      python3 scripts/views_liberty.py --raw "$driven/umon_func_ss.raw.lib" --bounds "$driven/bounds_func_ss.txt" \
+      for index in 0 1 2 3 4 5 6; do
+        echo "$index"
+      done | xargs -P "$threads" -I INDEX sh -c '
+        VIEW_MODE=func VIEW_CORNER=SS VIEW_KEEP_DRIVER=1 VIEW_RAW='"$driven"'/umon_func_ss.raw.lib \
+          VIEW_LOAD_INDEX=INDEX VIEW_BOUNDS='"$driven"'/bounds_func_ss_INDEX.txt BUILD_DIR='"$build"' \
+          timeout 1800 openroad -no_init -exit flow/views_bounds.tcl > '"$out"'/driven_bounds_INDEX.log 2>&1 \
+          || { tail -20 '"$out"'/driven_bounds_INDEX.log; exit 255; }
+      ' || fail "could not measure the driven bounds"
+      python3 scripts/views_liberty.py --raw "$driven/umon_func_ss.raw.lib" --bounds "$driven"/bounds_func_ss_?.txt \
         --mode func --corner SS --out "$driven" --driven || fail "could not write the driven views"
       rm -f "$views"/umon_func_ss*.lib
       cp "$driven"/umon_func_ss_early.lib "$driven"/umon_func_ss_late.lib "$views/"
