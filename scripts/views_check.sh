@@ -99,13 +99,12 @@ EOF
       VIEW_MODE=func VIEW_CORNER=SS VIEW_KEEP_DRIVER=1 VIEW_OUT=$driven BUILD_DIR=$build \
         timeout 1800 openroad -no_init -exit flow/views.tcl > "$out/driven_view.log" 2>&1 \
         || { tail -20 "$out/driven_view.log"; fail "could not write the driven model"; }
-      for index in 0 1 2 3 4 5 6; do
-        echo "$index"
-      done | xargs -P "$threads" -I INDEX sh -c '
-        VIEW_MODE=func VIEW_CORNER=SS VIEW_KEEP_DRIVER=1 VIEW_RAW='"$driven"'/umon_func_ss.raw.lib \
-          VIEW_LOAD_INDEX=INDEX VIEW_BOUNDS='"$driven"'/bounds_func_ss_INDEX.txt BUILD_DIR='"$build"' \
-          timeout 1800 openroad -no_init -exit flow/views_bounds.tcl > '"$out"'/driven_bounds_INDEX.log 2>&1 \
-          || { tail -20 '"$out"'/driven_bounds_INDEX.log; exit 255; }
+      export VIEW_MODE=func VIEW_CORNER=SS VIEW_KEEP_DRIVER=1 VIEW_RAW=$driven/umon_func_ss.raw.lib BUILD_DIR=$build
+      printf '%s\n' 0 1 2 3 4 5 6 | xargs -P "$threads" -n 1 sh -c '
+        log='"$out"'/driven_bounds_$0.log
+        VIEW_LOAD_INDEX=$0 VIEW_BOUNDS='"$driven"'/bounds_func_ss_$0.txt \
+          timeout 1800 openroad -no_init -exit flow/views_bounds.tcl > "$log" 2>&1 \
+          || { tail -20 "$log"; exit 255; }
       ' || fail "could not measure the driven bounds"
       python3 scripts/views_liberty.py --raw "$driven/umon_func_ss.raw.lib" --bounds "$driven"/bounds_func_ss_?.txt \
         --mode func --corner SS --out "$driven" --driven || fail "could not write the driven views"
