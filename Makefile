@@ -219,7 +219,7 @@ handoff-update:
 
 # The committed views as a chip top reads them, against the flat timing of
 # the final layout. The bad twin runs the check on a LEF with a pin moved
-# and on a slow functional view written with the port driving cell. It
+# and on the slow functional views written with the port driving cell. It
 # passes only if each fails for its own fault.
 VIEWS_BAD := moved-pin:FAIL.pin.smp0_valid driven-view:FAIL.func.SS:.*beyond
 

@@ -110,3 +110,26 @@ L5     Hold read 10.1 ps in the ECO and 2.3 ps at      Low       The macro clock
        survived                                                  and 109 are caught (mutA_1); 99 is redundant
                                                                  logic and stays listed
 =====  ==============================================  ========  ==============================================  ==========================================
+
+3 Release review
+================
+
+Release 1.0 was read as it had landed (the README, the release and
+integration notes, the run records, the constraints, the hand-off views and
+the layout picture), and ``make signoff SIGNOFF_ARGS=--release`` was run once
+from a clean checkout of the release commit. The findings are listed below.
+
+=====  ==============================================  ========  ==============================================  ==========================================
+ID     Failing case                                    Severity  Fix                                             Test or run
+=====  ==============================================  ========  ==============================================  ==========================================
+L6     Each Liberty view gave one clock-to-output arc  High      An early and a late view of each mode and       views check on both sides: fails on the
+       an output, the latest, which a top also reads             corner. The early view gives the earliest       release 1.0 views (v01), passes on the
+       for hold. The earliest change came up to                  output change, the late view the latest, and    release 1.0.1 views (v02)
+       132.5 ps sooner (``smp0_ready``), and the                 both the setup and hold requirement of every
+       views stated no derates                                   input, all with the block's derates. The top
+                                                                 reads them with ``read_liberty -min`` and
+                                                                 ``-max`` and sets no derate on the block
+L7     The layout has no spare cells, so no            Medium    Not in release 1.0.1, whose layout is release   none yet
+       functional change after release can be made               1.0's byte for byte. A later base carries
+       in metal alone                                            spare cells
+=====  ==============================================  ========  ==============================================  ==========================================

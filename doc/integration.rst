@@ -12,9 +12,10 @@ Bussum-UMON integration notes
 
 Bussum-UMON is delivered as one flat hard macro, ``umon``, with a die of
 313.20 x 211.68 um. The chip carries four instances, one for each core
-cluster. This note describes release 1.0, built from commit
-``e3a71ac``, the layout of run r15. Every figure names the run that
-produced it. Sign-off run s06 was made on the r15 layout.
+cluster. This note describes release 1.0.1: the layout of run r15, built
+by the flow of commit ``e3a71ac`` as in release 1.0, with early and late
+timing views. Every figure names the run that produced it. Sign-off run
+s06 was made on the r15 layout.
 
 1.1 Views
 ---------
@@ -29,13 +30,13 @@ File                       Contents
 ``umon.lef``               Abstract. Signal pins in the frozen order of the
                            pin table, VDD and VSS on their M8 and M9 straps,
                            M1 to M7 obstructed over the whole block
-``umon_func_ss.lib``,      Functional mode at SS, TT and FF. The memory test
-``umon_func_tt.lib``,      runs in functional mode and uses these views
-``umon_func_ff.lib``
-``umon_shift_ss.lib``,     Scan shift at SS and FF
-``umon_shift_ff.lib``
-``umon_capture_ss.lib``,   Scan capture at SS and FF
-``umon_capture_ff.lib``
+``umon_func_ss_*.lib``,    Functional mode at SS, TT and FF, an early and a
+``umon_func_tt_*.lib``,    late view each. The memory test runs in
+``umon_func_ff_*.lib``     functional mode and uses these views
+``umon_shift_ss_*.lib``,   Scan shift at SS and FF, early and late
+``umon_shift_ff_*.lib``
+``umon_capture_ss_*.lib``, Scan capture at SS and FF, early and late
+``umon_capture_ff_*.lib``
 ``umon_func.sdc``,         One file for each mode. Each stands alone, sources
 ``umon_shift.sdc``,        nothing and holds at every corner. Port budgets
 ``umon_capture.sdc``,      count from the mean clock arrival at the port
@@ -54,7 +55,57 @@ The Liberty corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
 loaded, so a fast view never carries slow clock-to-output delays. The ports
 have no driving cell in the views, and the top adds its own drivers.
 
-1.2 Layout files
+1.2 Timing views at the top
+---------------------------
+
+Each mode and corner has two Liberty views of the same cell, ``umon``. The
+late view (``_late.lib``) gives the latest change of every output and serves
+setup analysis. The early view (``_early.lib``) gives the earliest change
+and serves hold analysis. Both give the same setup and hold requirement at
+every input, so either one alone never passes an input check that flat
+timing fails. They differ only in their clock-to-output arcs, which in the
+early view come up to 290 ps sooner (``smp0_ready`` falling, func SS, at
+10 fF, v02). A top built with OpenSTA or OpenROAD reads the pair of its
+mode and corner as below, and its hold analysis then uses the early view.
+
+.. code-block:: tcl
+
+   read_liberty -max handoff/umon_func_ss_late.lib
+   read_liberty -min handoff/umon_func_ss_early.lib
+
+In a session with several corners the pair goes to its corner with
+``read_liberty -corner NAME -max`` and ``-min``, a form that the views check
+does not use, since it loads one corner a session. A top that reads one file
+for both analyses gets the setup side or the hold side right, not both: the
+late view alone is optimistic for hold at the outputs, as the single views
+of release 1.0 were.
+
+Every arc of the timed ports includes the block's 5% cell and net derate,
+early or late as its side needs, and the macros' 10% on their delays and
+setup checks. No arc includes clock uncertainty. The top therefore sets a
+derate of 1.0 on the block's instances, for cell delays and for checks, and
+keeps its own derate on its nets and cells and its own uncertainty:
+
+.. code-block:: tcl
+
+   set blocks [get_cells -filter "ref_name == umon" *]
+   foreach type {-cell_delay -cell_check} {
+     set_timing_derate -early 1.0 $type $blocks
+     set_timing_derate -late  1.0 $type $blocks
+   }
+
+Each arc counts from ``clk`` at the block's pin, so the top's clock tree to
+that pin is timed and derated by the top. The clock and reset pins keep the
+arcs that ``write_timing_model`` gives them, without derates: the clock
+pins' clock tree path arcs in the test-mode views, and a setup arc on each
+reset, whose release the block bounds to one core period from its pin.
+``test_mode`` and ``scan_en`` have no arcs, because each mode holds them.
+
+The output tables are indexed by the load outside the block. The net inside
+is part of every measured delay, so the output pins carry no capacitance,
+which a top would otherwise add to the index.
+
+1.3 Layout files
 ----------------
 
 ``make handoff`` also writes the GDS, the final netlist and its extraction
@@ -65,15 +116,20 @@ SPEF comes from the kit's one set of RC rules and serves every corner. The
 kit has no layout for the two macro types, so the GDS holds them as empty
 cells.
 
-1.3 Views check
+1.4 Views check
 ---------------
 
-``make views-check`` reads the committed LEF and each Liberty view as a chip
-top would and instantiates four copies of the block. It checks the edge,
-layer, position, size and order of every signal pin against the pin table
-and the supply pins' layers. It then compares the port timing of every view
-with the flat timing of the final netlist and SPEF of the build folder in
-the same mode and corner.
+``make views-check`` reads the committed LEF and each pair of Liberty views
+as a chip top would, by the rule of section 1.2, and instantiates four
+copies of the block. It checks the edge, layer, position, size and order of
+every signal pin against the pin table and the supply pins' layers. It then
+compares, port by port and for rising and falling ports apart, the earliest
+and the latest output change and the input setup and hold requirement of
+every view with the flat timing of the final netlist and SPEF of the build
+folder in the same mode and corner, with the block's derates. A view may be
+pessimistic by any amount and optimistic by at most 2 ps or 1%, whichever
+is larger. It prints a table a view, with the flat and the view figures and
+a verdict for each port.
 
 2 Placement
 ===========
@@ -357,10 +413,7 @@ check.
   cross-domain latencies in RTL differ from the delayed netlist by one
   register cycle. The handshakes hold in both.
 * Scan capture is not at speed (section 6).
-* Each Liberty view gives one clock-to-output arc for an output, the
-  latest, and a top reads it for hold as well. On r15 the earliest change
-  comes a median 11.0 ps sooner, and 132.5 ps sooner at ``smp0_ready``
-  (views check, c03). The chip's hold analysis of these outputs should use
-  the flat netlist and SPEF, or keep that margin.
-* The views carry no derates, and their setup and hold values do not
-  depend on input slew. The top applies its own derates.
+* The views' setup and hold requirements are single values, measured with
+  an ideal edge at each input pin. A top that drives an input with a slow
+  edge delays the block's first buffer, which the setup requirement does
+  not include.

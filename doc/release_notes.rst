@@ -1,10 +1,10 @@
 .. ===========================================================================
 .. release_notes.rst
-.. Release 1.0 of the umon block
+.. Releases 1.0 and 1.0.1 of the umon block
 .. ===========================================================================
 
 ==============================
-Bussum-UMON release 1.0
+Bussum-UMON releases
 ==============================
 
 1 Release
@@ -94,4 +94,68 @@ The items below were not run or not judged, and are not signed off:
 - Any timing of the macros beyond their typical abstract views. Macro
   paths, power and IR drop are estimates.
 - Hold at a chip top through the Liberty views, which give one
-  clock-to-output arc a port.
+  clock-to-output arc a port (fixed in release 1.0.1).
+
+6 Release 1.0.1
+===============
+
+6.1 Changes
+-----------
+
+Release 1.0.1 changes the timing views only. The layout is release 1.0's
+(run r15, flow of commit e3a71ac), and a rebuild gives the GDS, netlist and
+SPEF of the release 1.0 manifest, whose three checksums the new manifest
+carries unchanged. The RTL, the constraints and every flow stage up to the
+GDS are unchanged.
+
+=============================  ==================================================
+Item                           Change
+=============================  ==================================================
+Liberty views                  Each of the seven views of release 1.0 is
+                               replaced by an early and a late view,
+                               ``handoff/umon_MODE_CORNER_early.lib`` and
+                               ``_late.lib``. The early view gives the earliest
+                               output change for hold, the late view the latest
+                               for setup, and both the setup and hold
+                               requirement of every input
+Derates                        The arcs of every timed port include the block's
+                               5% cell and net derate and the macros' 10%; the
+                               top sets 1.0 on the block's instances
+Output pin capacitance         Zero, since the tables are indexed by the load
+                               outside the block
+View scripts                   ``flow/views.tcl`` writes the model,
+                               ``flow/views_bounds.tcl`` measures each load of
+                               each view in a session of its own, and
+                               ``scripts/views_liberty.py`` writes the two views
+Views check                    Judges the earliest and latest output change and
+                               the input setup and hold of every port, rising
+                               and falling apart, one-sided, with a table a view
+Sign-off configuration         ``[[rebuilt]]`` names the 14 Liberty views, 21
+                               committed views in all
+Documents                      Integration notes (which file for which
+                               analysis, the derate rule), this note, the
+                               review table (L6, L7), the README
+=============================  ==================================================
+
+6.2 Runs
+--------
+
+The runs behind release 1.0.1 are listed below.
+
+======  ======================================================================
+Run     What it gave
+======  ======================================================================
+v01     The views check on both sides fails on the release 1.0 views, every
+        view, by up to 254.8 ps at ``smp0_ready`` (earliest change, func SS)
+v02     The early and late views pass it in every view (worst optimism
+        0.3 ps), and the moved-pin and driven-view bad inputs fail it
+======  ======================================================================
+
+6.3 Checks not run or not judged
+--------------------------------
+
+The items of section 5 stand, except hold through the views. The views
+check judges one load outside the block (10 fF) and ideal input edges, and
+does not judge the clock, reset, ``test_mode`` and ``scan_en`` pins. A
+chip top that reads one file for both analyses is optimistic on one side,
+so the pair must be read as the integration notes say.

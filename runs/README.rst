@@ -127,6 +127,14 @@ the port registers' leaves are delayed further. On r15 it met all 13
 targets, with the latest core sink at 343.1 ps, the port registers at
 335.2 ps and the register clock at 406.9 ps (r15_sink_cap.rst).
 
+The views check judges each hand-off Liberty view, read as a chip top
+reads it with four copies of the block, against flat timing at the same
+mode and corner, on both sides of every port. It failed on the release 1.0
+views in every view (v01_views_release_1_0.rst, up to 254.8 ps on the
+earliest change of ``smp0_ready``) and passed on the early and late views of
+release 1.0.1 (v02_views_release_1_0_1.rst), where its two bad inputs failed
+as well.
+
 3. Sign-off checks on r10
 =========================
 

@@ -13,21 +13,30 @@ engines.
 
 ![Routed layout](runs/umon_route.png)
 
-## Status: release 1.0
+## Status: release 1.0.1
 
-Release 1.0 is the layout of run r15, built by the flow of commit e3a71ac.
-It reached **SIGNOFF PASS** in run s06 (31 checks passed, in the four modes
-func, shift, capture and bist at SS, TT and FF), with the outline and pins
-frozen and judged by the command, and every committed hand-off view equal to
-the one rebuilt. The release run `signoff run --release` on the same files
-(s07) passed as well, with nothing open (32 checks, the record included).
-`make signoff SIGNOFF_ARGS=--release` from a clean checkout (b04) rebuilt
-the layout, whose GDS, netlist and SPEF match the committed manifest, and
-passed the release, the targets and every own check with the same
-figures. Its hand-off step stopped on an empty run name, was fixed
-(commit 4cbe8b2), and the remaining steps ran by hand on the same build
-(runs/b04_release.rst). The project's own target script met all 13 of its targets
-on r15, every sink of both clock trees under its cap included, and the own
+Release 1.0.1 is the layout of run r15, unchanged from release 1.0 (flow
+of commit e3a71ac), with new timing views. Each mode and corner now has an
+early and a late Liberty view: the early view gives the earliest change of
+every output for hold at the chip top, the late view the latest for setup,
+and both give every input's setup and hold requirement. Their arcs carry
+the block's derates, and the top sets none on the block. Release 1.0 gave
+one clock-to-output arc, the latest, which a top also read for hold. The
+views check now judges both sides of every port against flat timing: it
+fails on the release 1.0 views (v01, by up to 254.8 ps at `smp0_ready`)
+and passes on the new ones (v02, worst optimism 0.3 ps against a
+tolerance of 2 ps or 1%). The RTL, constraints and flow are release 1.0's,
+and the rebuilt GDS, netlist and SPEF equal the release 1.0 manifest.
+The view figures come from the views that commit a94eded wrote from a
+rebuild of r15 (runs v01 and v02).
+
+Release 1.0 reached **SIGNOFF PASS** in run s06 (31 checks passed, in the
+four modes func, shift, capture and bist at SS, TT and FF), with the outline
+and pins frozen and judged by the command, and every committed hand-off view
+equal to the one rebuilt. The release run `signoff run --release` on the
+same files (s07) passed as well, with nothing open (32 checks, the record
+included). The project's own target script met all 13 of its targets on
+r15, every sink of both clock trees under its cap included, and the own
 scan shift and capture, four-state, floorplan, constraint and views checks
 passed (c03). `signoff/pending` has no row. The table below gives each
 target of the specification against the measured figure and the run that
@@ -59,10 +68,11 @@ gave it. Figures that rest on the abstract macro views are estimates.
 | Coverage, lines and branches | >= 90% | 98.4%, 97.6% | s06 |
 | Mutants caught, all and control | >= 85%, >= 70% | 100%, 95.0% | s06 |
 | Logic cells | about 50,000 (estimate) | 48,977 | s06 |
+| Liberty views against flat timing, both sides, every port | optimistic by at most 2 ps or 1% | 0.3 ps at worst | v02 |
 
-The hand-off set is committed in `handoff/` (abstract LEF, Liberty views,
-stand-alone SDC a mode, scan description, pin table and manifest), made by
-`make handoff` from the r15 layout. The GDS, netlist and SPEF are not
+The hand-off set is committed in `handoff/` (abstract LEF, early and late
+Liberty views, stand-alone SDC a mode, scan description, pin table and
+manifest), made by `make handoff` from the r15 layout. The GDS, netlist and SPEF are not
 committed; the manifest holds their checksums. The chip team's note is
 *Bussum-UMON integration notes*, and the release note lists the
 deliverables, the runs and the checks run and not run.
@@ -129,13 +139,16 @@ Coverage (98.4% of lines, 97.6% of branches) and mutants run in CI.
 | `make ci` | The test command: sign-off function checks, the flow through global placement with its own checks, and the early sign-off on the placed database |
 | `make cts` | Synthesis, floorplan, grid, placement with scan, clock tree |
 | `make gds` | The rest of the flow to GDS, with the ECO stage |
-| `make handoff` | The hand-off set of the final layout under `build/umon/handoff`; `make handoff-update` copies the small views into `handoff/` |
-| `make targets`, `make own-checks`, `make views-check` | The target script, the scan shift and capture and four-state checks, and the views check |
+| `make handoff` | The hand-off set of the final layout under `build/umon/handoff`, with an early and a late Liberty view of each mode and corner; `make handoff-update` copies the small views into `handoff/` |
+| `make targets`, `make own-checks`, `make views-check` | The target script, the scan shift and capture and four-state checks, and the views check (both sides of every port, a table a view) |
 | `make signoff` | Every stage from a clean build to GDS and the hand-off set, then `signoff run` (`SIGNOFF_ARGS=--release` for a release), the target script, the own checks, the views check, and `make handoff-match`, which compares the rebuilt GDS, netlist and SPEF with the committed manifest |
 
 A release is rebuilt from a clean checkout by
-`make signoff SIGNOFF_ARGS=--release`, which takes about two hours at eight
-threads.
+`make signoff SIGNOFF_ARGS=--release NUM_THREADS=8`. Release 1.0's rebuild
+took 222 minutes at eight threads on a 15-core machine with 48 GiB, in one
+piece, from a clean checkout of commit 3d0458b. On the same kind of
+machine, the flow to GDS alone took 86 minutes at eight threads, and the
+hand-off set 10 minutes (v02).
 
 Required tools: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator,
 Icarus Verilog, KLayout, GNU make, Python 3, the ASAP7 platform of
@@ -151,5 +164,5 @@ signed off.
 | `doc/interface.rst` | Ports, registers, counting, allocation and memory test as seen at the ports |
 | `doc/design_review.rst` | Findings of the plan reviews, their fixes and tests |
 | `doc/integration.rst` | Integration notes: hand-off set, placement, clock, resets, BIST and scan use |
-| `doc/release_notes.rst` | Release 1.0: deliverables, runs, checks run and not run |
+| `doc/release_notes.rst` | Releases 1.0 and 1.0.1: deliverables, runs, checks run and not run |
 | `runs/README.rst` | The table of runs and the record of each decisive run |
