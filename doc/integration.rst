@@ -14,8 +14,8 @@ Bussum-UMON is delivered as one flat hard macro, ``umon``, with a die of
 313.20 x 211.68 um. The chip carries four instances, one for each core
 cluster. This note describes release 1.0.1: the layout of run r15, built
 by the flow of commit ``e3a71ac`` as in release 1.0, with early and late
-timing views. Every figure names the run that produced it. Sign-off run
-s06 was made on the r15 layout.
+timing views. Every figure names the run that produced it. Sign-off runs
+s06 and, for release 1.0.1, s08 were made on the r15 layout.
 
 1.1 Views
 ---------
@@ -62,8 +62,8 @@ Each mode and corner has two Liberty views of the same cell, ``umon``. The
 late view (``_late.lib``) gives the latest change of every output and serves
 setup analysis. The early view (``_early.lib``) gives the earliest change
 and serves hold analysis. Both give the same setup and hold requirement at
-every input, so either one alone never passes an input check that flat
-timing fails. They differ only in their clock-to-output arcs, which in the
+every input, so either one alone times the inputs as flat timing does
+(v02). They differ only in their clock-to-output arcs, which in the
 early view come up to 290 ps sooner (``smp0_ready`` falling, func SS, at
 10 fF, v02). A top built with OpenSTA or OpenROAD reads the pair of its
 mode and corner as below, and its hold analysis then uses the early view.
