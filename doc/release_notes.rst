@@ -149,6 +149,11 @@ v01     The views check on both sides fails on the release 1.0 views, every
         view, by up to 254.8 ps at ``smp0_ready`` (earliest change, func SS)
 v02     The early and late views pass it in every view (worst optimism
         0.3 ps), and the moved-pin and driven-view bad inputs fail it
+s08     ``signoff run --release`` on the release files: SIGNOFF PASS, 32
+        checks, nothing open, 21 of 21 views rebuilt, the figures of s06
+b05     ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of the
+        release commit 090ac8f, in one piece: SIGNOFF PASS, targets 13 of
+        13, own checks, views check and manifest match passed, 144 minutes
 ======  ======================================================================
 
 6.3 Checks not run or not judged

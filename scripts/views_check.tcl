@@ -3,8 +3,9 @@
 # Port timing and pins of the hand-off views, one side
 # ==============================================================================
 
-# CHECK_SIDE=view reads the abstract LEF and one Liberty view as a chip top
-# would, with four copies of the block. CHECK_SIDE=flat reads the block's
+# CHECK_SIDE=view reads the abstract LEF and the early and late Liberty
+# views (or a single view) as a chip top would, with four copies of the
+# block. CHECK_SIDE=flat reads the block's
 # netlist and extraction. Both write the same port figures to CHECK_OUT.
 
 set side    $::env(CHECK_SIDE)

@@ -28,7 +28,10 @@ and passes on the new ones (v02, worst optimism 0.3 ps against a
 tolerance of 2 ps or 1%). The RTL, constraints and flow are release 1.0's,
 and the rebuilt GDS, netlist and SPEF equal the release 1.0 manifest.
 The view figures come from the views that commit a94eded wrote from a
-rebuild of r15 (runs v01 and v02).
+rebuild of r15 (runs v01 and v02). The release commit is 090ac8f.
+`signoff run --release` passed on its files with nothing open and the
+figures of s06 (s08), and `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of it passed in one piece (b05).
 
 Release 1.0 reached **SIGNOFF PASS** in run s06 (31 checks passed, in the
 four modes func, shift, capture and bist at SS, TT and FF), with the outline
@@ -144,11 +147,10 @@ Coverage (98.4% of lines, 97.6% of branches) and mutants run in CI.
 | `make signoff` | Every stage from a clean build to GDS and the hand-off set, then `signoff run` (`SIGNOFF_ARGS=--release` for a release), the target script, the own checks, the views check, and `make handoff-match`, which compares the rebuilt GDS, netlist and SPEF with the committed manifest |
 
 A release is rebuilt from a clean checkout by
-`make signoff SIGNOFF_ARGS=--release NUM_THREADS=8`. Release 1.0's rebuild
-took 222 minutes at eight threads on a 15-core machine with 48 GiB, in one
-piece, from a clean checkout of commit 3d0458b. On the same kind of
-machine, the flow to GDS alone took 86 minutes at eight threads, and the
-hand-off set 10 minutes (v02).
+`make signoff SIGNOFF_ARGS=--release NUM_THREADS=8`. Release 1.0.1's
+rebuild took 144 minutes at eight threads on a 15-core machine with 48 GiB
+(b05, partly beside other runs), of which 97 minutes went to the flow to
+GDS. Release 1.0's took 222 minutes on the same kind of machine.
 
 Required tools: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator,
 Icarus Verilog, KLayout, GNU make, Python 3, the ASAP7 platform of
