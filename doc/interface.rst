@@ -15,6 +15,32 @@ the signals, their timing, the register map, the counts and way masks, and
 the outcome wherever two requests can meet on one address or resource. A
 testbench written from this document alone must be able to check the block.
 
+1.1 Changes in release 1.1
+--------------------------
+
+Release 1.1 adds firmware-pinned way masks. The firmware of a server that
+runs a latency-critical tenant must be able to fix the way partition while
+the block goes on measuring the utility curves. CTRL gains the MASK_HOLD
+bit, and the MASK registers can be written while it is set. The ports are
+unchanged. The rules are given in sections 2.4, 3.1, 4.2, 4.3, 4.8, 6.2, 7.1
+and 8.
+
+The RTL freeze of release 1.0 is lifted for this change alone, with this
+record as its reason. One existing test changed, because it asserted the
+old register map. The table below gives it.
+
+======  ==============================  ==============  ==================
+Test    Check                           Release 1.0     Release 1.1
+======  ==============================  ==============  ==================
+axi     Read of CTRL after a write of   0x0000_0000     0x0000_0002
+        0xFFFF_FFFE                     (CTRL read as   (bit 1 of the
+                                        0)              write sets
+                                                        MASK_HOLD)
+======  ==============================  ==============  ==================
+
+The new tests mask_hold, mask_write, mask_reset and mask_edges check every
+rule of this release. They run after axi in the same bench run.
+
 2 Ports
 =======
 
@@ -99,8 +125,10 @@ sweep have finished. It is also low while the port's skid buffer is full.
 
 ``way_mask`` holds one 16-bit mask for each class. Bit w of class c's mask
 allows class c to allocate in way w of every slice. All masks change
-together on one core edge when an allocation completes. They reset to all
-ones, and keep their values through a memory test and a register reset.
+together on one core edge when an allocation completes, unless firmware
+holds them and writes them itself (section 6.2). They reset to all ones at
+a core reset, and keep their values through a memory test and a register
+reset.
 
 2.5 Test pins
 -------------
@@ -284,7 +312,9 @@ Reset                  Effect
                        and valid outputs and ``axi_phase`` fall, and then
                        stops low. Samples in flight are lost, and all counts
                        read zero afterwards. The way masks return to all
-                       ones.
+                       ones and MASK_HOLD clears, so the allocator drives
+                       the masks again until firmware sets the hold and
+                       writes them anew.
 ``core_rst_n`` high    The register clock starts first. The core logic leaves
                        reset eight core cycles after the internal reset
                        synchronizer releases, after the register block has
@@ -298,7 +328,10 @@ Reset                  Effect
                        fall at the next register edge, and an outstanding
                        transfer is dropped. The core domain keeps running
                        and keeps its counts and masks, but sees the default
-                       register values (section 4) from then on.
+                       register values (section 4) from then on. MASK_HOLD
+                       clears with the other registers, so the masks keep
+                       their values until the next allocation completes
+                       (section 6.2).
 ``reg_rst_n`` high     The register block leaves reset at the third register
                        edge after the release. Its outputs rise no earlier.
 =====================  ======================================================
@@ -345,8 +378,9 @@ Address         Name        Access  Reset         Function
 0x00C           STATUS      RO      --            Region, busy flags,
                                                   interval sequence count
 0x010           BIST_STAT   RO      0x0000_0000   Memory test results
-0x100 + 4c      MASK[c]     RO      0x0000_FFFF   Way mask of class c,
-                                                  c = 0 to 15
+0x100 + 4c      MASK[c]     RW      0x0000_FFFF   Way mask of class c,
+                                                  c = 0 to 15, writable
+                                                  while MASK_HOLD is 1
 0x400 + 0x40r   MISS[r][c]  RO      --            Miss count of class c in
 + 4c                                              region r
 0x800 + 0x400r  HIT[r][c]   RO      --            Hit count of class c at
@@ -363,8 +397,24 @@ The bits of CTRL are given below.
 Bit    Name          Function
 =====  ============  ========================================================
 0      BIST_START    Writing 1 requests a memory test. Reads as 0.
-31:1   --            Reserved, read as 0.
+1      MASK_HOLD     Holds the way masks for firmware. While it is 1 the
+                     MASK registers can be written and allocations leave
+                     the masks unchanged (section 6.2). Reads the stored
+                     value, reset 0.
+31:2   --            Reserved, read as 0.
 =====  ============  ========================================================
+
+A write with byte strobe 0 set writes both bits. The effect of each value
+is given below.
+
+=====  ==================================================================
+Value  Effect
+=====  ==================================================================
+0x0    Clears MASK_HOLD
+0x1    Requests a memory test and clears MASK_HOLD
+0x2    Sets MASK_HOLD
+0x3    Requests a memory test and sets MASK_HOLD
+=====  ==================================================================
 
 4.4 INTERVAL
 ------------
@@ -419,6 +469,30 @@ Bits     Name          Function
 =======  ============  ======================================================
 
 The fail bits are cleared when a test starts.
+
+4.8 MASK
+--------
+
+MASK[c] holds the way mask of class c, which is driven on
+``way_mask[16c+15:16c]``. Its fields are given below.
+
+=======  ============  ======================================================
+Bits     Name          Function
+=======  ============  ======================================================
+14:0     MASK          Bit w set: class c may allocate in way w. Writable
+                       while MASK_HOLD is 1
+15       --            Way 15, always 1, so way 15 is shared by every class
+31:16    --            Reserved, 0
+=======  ============  ======================================================
+
+A MASK write takes effect only if MASK_HOLD is 1 at the register edge on
+which the write is performed. Byte strobe 0 then writes bits 7:0 from
+``axi_wdata[7:0]``, and byte strobe 1 writes bits 14:8 from
+``axi_wdata[14:8]``. Bit 15 stays 1 whatever ``axi_wdata[15]`` is, and byte
+strobes 2 and 3 and ``axi_wdata[31:16]`` are ignored. A MASK write while
+MASK_HOLD is 0 is ignored like a write to a read-only register, with an OKAY
+response. The time at which a written mask reaches ``way_mask`` is given in
+section 6.2.
 
 5 Counting
 ==========
@@ -542,6 +616,25 @@ the allocation. An allocation reads at most 480 words from each counter
 bank. It ends within 4,000 core cycles of the interval end under any load,
 and within 700 when the banks are otherwise idle.
 
+Firmware pins the masks by setting CTRL.MASK_HOLD and writing the MASK
+registers (section 4.8). While the hold is set, an allocation leaves the
+masks unchanged. Allocations still run at every interval end, and the
+counts, the region flip, SEQ and ALLOC_BUSY behave as without the hold.
+
+The allocator uses a copy of MASK_HOLD that takes its value at every core
+edge and is 0 during a core reset. When MASK_HOLD changes at register edge
+r, the copy changes at core edge r + 1. An allocation whose masks would load
+at core edge r + 2 or later therefore obeys the new value, and one that
+completes at r + 1 or earlier obeys the old one. After MASK_HOLD is cleared
+the masks keep their written values until the next allocation that
+completes with the copy at 0, and that allocation changes all masks
+together.
+
+A MASK write performed at register edge r drives all of its written bits
+onto ``way_mask`` together at core edge r + 1. This is one core cycle before
+``axi_bvalid`` rises at register edge r + 2, and never later. Masks written
+one after another change one class at a time.
+
 7 Memory test
 =============
 
@@ -556,8 +649,15 @@ samples in flight and a pending count read complete. The test then takes the
 macros. The tag macros need 640 operations and the counter macros 1,280.
 After the test the tag macros are initialized again (64 cycles), every count
 of both regions is cleared, SEQ increases, and ``bist_done`` rises. The way
-masks keep their values. A run from an idle block finishes in under 1,500
-core cycles.
+masks keep their values through a test. Because a CTRL write sets both of
+its bits, a test started by writing CTRL = 0x1 clears MASK_HOLD, and one
+started by writing 0x3 keeps it. A run from an idle block finishes in under
+1,500 core cycles.
+
+The mask registers take no part in the initialization sweep, so MASK and
+CTRL writes are performed whenever the slave takes them, also during a test
+and during the sweep after a core reset or a test. No accepted write is
+lost.
 
 A rising edge on ``bist_start`` is taken at the core edge where the pin is
 first sampled high. A write of CTRL.BIST_START is taken at the core edge
@@ -597,6 +697,21 @@ Memory test request while the allocator     The test waits for the allocator
 runs
 Count read during a memory test             Held until the test ends, returns
                                             zero (section 5.3)
+MASK write and an allocation completing on  The write applies. MASK_HOLD is
+one core edge                               set, so the allocation leaves the
+                                            masks (section 6.2)
+CTRL write and an allocation completing     Decided by the edge at which the
+                                            allocator's copy of MASK_HOLD
+                                            changes (section 6.2)
+MASK or CTRL write at the start or end of   Performed as usual. The test does
+a memory test                               not touch the masks
+CTRL write and MASK write on one edge       Never on one edge, because the
+                                            slave takes one write at a time.
+                                            A MASK write sees MASK_HOLD as
+                                            left by the CTRL writes performed
+                                            before it
+MASK write and a core reset on one core     The reset wins, and the masks are
+edge                                        all ones
 Core reset alone                            Section 3
 Register reset alone                        Section 3
 ==========================================  =================================

@@ -51,11 +51,12 @@ Shadow-tag engine      ``umon_engine``        Read, compare, stack update and   
                                               write-back, tag collars           each
 Counter bank           ``umon_counter_bank``  Increment pipeline, regions,      1,100
                                               read arbitration, collar          each
-Allocator              ``umon_alloc``         Lookahead greedy, way masks       3,500
+Allocator              ``umon_alloc``         Lookahead greedy, way masks,      3,500
+                                              core copy of the mask hold
 Control                ``umon_ctrl``          Interval timer, region flip,      400
                                               sweep and test sequencing
 Registers              ``umon_regs``          AXI4-Lite slave, registers,       2,500
-                                              count-read agent
+                                              mask hold, count-read agent
 Memory test            ``umon_bist``          March C- on all 20 macros         600
 Clock and reset        ``umon_clk_div``,      Divider, reset synchronizers      100
                        ``umon_rst_sync``,     and sequencing, clock gates
@@ -70,6 +71,14 @@ is about 600 cells and is counted with its engine. The total is about 52,000
 logic cells at 8 engines. The first synthesis sets ``NUM_ENGINES`` within 4
 to 8 to come nearest 50,000 cells. The throughput is then
 min(2, ``NUM_ENGINES`` / 2) samples per cycle.
+
+Release 1.1 adds two flip-flops for firmware-pinned way masks. The register
+block holds CTRL.MASK_HOLD in ``mask_hold`` on the register clock. The
+allocator keeps a copy of it in ``hold_core`` on the core clock and loads an
+allocation result into the way mask registers only while the copy is 0. A
+MASK write goes straight into the way mask registers of the allocator, which
+remain the only store of the masks. The rules between the two are given in
+section 11.
 
 2.2 Class ownership
 -------------------
@@ -210,8 +219,9 @@ register domain.
 ----------
 
 Each domain has its own reset input. The two synchronizers
-(``umon_rst_sync``) are the only flip-flops with an asynchronous clear, and
-the only flip-flops outside the scan chains. Every other flip-flop takes a
+(``umon_rst_sync``) are the only flip-flops of the design with an
+asynchronous clear, and with the spare flip-flops (section 10.1) the only
+ones outside the scan chains. Every other flip-flop takes a
 registered reset synchronously, because the kit's scan flip-flops have no
 asynchronous reset. Assertion and release are both moved onto clock edges,
 so that no output and no running logic sees a reset edge between clock
@@ -426,10 +436,15 @@ with 3.0 mW for each tag macro and 1.5 mW for each counter macro.
 
 Full scan uses eight chains of equal length (within 5%), stitched by
 placement after global placement. Flip-flops are mapped to scannable types
-and swapped to ``SDFH`` cells. The reset synchronizers are the only
-flip-flops outside the chains. In shift mode the register domain shifts on
+and swapped to ``SDFH`` cells. In shift mode the register domain shifts on
 ``clk``, and a chain crosses between the two clock trees only through a
 lockup latch.
+
+Two groups of flip-flops are left outside the chains. The first is the pair
+of reset synchronizers. The second is the spare flip-flops (cells named
+``spare_*``), which the release 1.1 layout change places for later
+metal-only fixes. Their clocks and inputs are tied off and their outputs are
+open, so they carry no function until a metal-only fix connects them.
 
 Capture (``test_mode`` high, ``scan_en`` low) is stuck-at only and runs at
 the shift period, because the register domain then takes ``clk`` undivided
@@ -474,6 +489,15 @@ The rules below hold between the units.
    of every memory test, so firmware can tell whether a sweep crossed either.
 5. No port accepts a transfer while the logic behind it is in reset or
    initializing.
+6. The allocator takes ``mask_hold`` into ``hold_core`` at every core edge.
+   A MASK write performed while ``mask_hold`` is 1 is offered to the core
+   domain for the one register cycle between the edge that performs it and
+   the edge on which ``axi_bvalid`` rises (the slave's written flag set and
+   its response not yet valid). The way mask registers load the written
+   bytes on both core edges of that cycle, and a written byte wins over an
+   allocation result on the same edge. Both paths are register-to-core
+   crossings and are timed as every synchronous crossing between the two
+   clocks is, with no exception.
 
 12 RTL freeze
 =============
@@ -483,3 +507,9 @@ in sign-off, the runs covered 98.4% of the RTL's lines and 97.6% of its
 branches, and the mutant check passed (run s01). A later change of the RTL
 needs a reason from a report, a review or a failing test, and is recorded
 with it.
+
+The freeze is lifted for one change alone, the release 1.1 RTL, which adds
+firmware-pinned way masks. Its reason is the change record in *Bussum-UMON
+ports and registers*, section 1.1. The change is confined to ``umon_regs``,
+``umon_alloc`` and the wiring between them in ``umon``, and every other unit
+stays as frozen. The figures above belong to the frozen RTL.

@@ -152,6 +152,13 @@ module umon
   // verilator lint_on UNUSEDSIGNAL
   logic [15:0]      tag_fail;
   logic [3:0]       cnt_fail;
+  logic             mask_hold;
+  logic             mask_write;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [9:0]       write_word;
+  logic [31:0]      write_data;
+  logic [3:0]       write_strb;
+  // verilator lint_on UNUSEDSIGNAL
 
   umon_ctrl u_ctrl (
     .clk             (clk),
@@ -489,7 +496,12 @@ module umon
     .a_rvalid    (a_rvalid),
     .a_rdata     (a_rdata),
     .busy        (alloc_busy),
-    .way_mask    (way_mask)
+    .way_mask    (way_mask),
+    .mask_hold   (mask_hold),
+    .mask_write  (mask_write),
+    .mask_class  (write_word[3:0]),
+    .mask_data   (write_data[14:0]),
+    .mask_strb   (write_strb[1:0])
   );
 
   // ==========================================================================
@@ -520,6 +532,11 @@ module umon
     .interval_limit (interval_limit),
     .class_enable   (class_enable),
     .bist_request   (bist_request),
+    .mask_hold      (mask_hold),
+    .mask_write     (mask_write),
+    .write_word     (write_word),
+    .write_data     (write_data),
+    .write_strb     (write_strb),
     .region         (region[0]),
     .init_busy      (init_busy),
     .bist_busy      (bist_busy),

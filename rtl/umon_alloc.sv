@@ -13,6 +13,12 @@ module umon_alloc
   output logic                                       busy,
   output logic [NUM_CLASSES*NUM_WAYS-1:0]            way_mask,
 
+  input  logic                                       mask_hold,
+  input  logic                                       mask_write,
+  input  logic [3:0]                                 mask_class,
+  input  logic [14:0]                                mask_data,
+  input  logic [1:0]                                 mask_strb,
+
   output logic [NUM_BANKS-1:0]                       a_req,
   output logic [NUM_BANKS-1:0]                       a_region,
   output logic [NUM_BANKS-1:0][1:0]                  a_class,
@@ -627,14 +633,40 @@ module umon_alloc
   // Way mask registers
   // --------------------------------------------------------------------------
 
+  logic hold_core;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_core <= 1'b0;
+    end
+    else begin
+      hold_core <= mask_hold;
+    end
+  end
+
+  // A written byte wins over an allocation result on the same edge. Bit 15
+  // is written as 1, because way 15 is never owned by one class alone.
   always_ff @(posedge clk) begin
     if (rst) begin
       way_mask <= '1;
     end
-    else if (state == LOAD) begin
+    else begin
+      if ((state == LOAD) && !hold_core) begin
+        for (int c = 0; c < NUM_CLASSES; c++) begin
+          for (int w = 0; w < NUM_WAYS; w++) begin
+            way_mask[NUM_WAYS*c + w] <= !owned[w] || (owner[w] == 4'(c));
+          end
+        end
+      end
+
       for (int c = 0; c < NUM_CLASSES; c++) begin
-        for (int w = 0; w < NUM_WAYS; w++) begin
-          way_mask[NUM_WAYS*c + w] <= !owned[w] || (owner[w] == 4'(c));
+        if (mask_write && (mask_class == 4'(c))) begin
+          if (mask_strb[0]) begin
+            way_mask[NUM_WAYS*c +: 8] <= mask_data[7:0];
+          end
+          if (mask_strb[1]) begin
+            way_mask[NUM_WAYS*c + 8 +: 8] <= {1'b1, mask_data[14:8]};
+          end
         end
       end
     end

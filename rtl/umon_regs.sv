@@ -32,6 +32,14 @@ module umon_regs
   output logic [31:0]  interval_limit,
   output logic [15:0]  class_enable,
   output logic         bist_request,
+  output logic         mask_hold,
+
+  // Way mask writes to the core domain. The write registers leave under
+  // their own names, so that synthesis keeps the register names.
+  output logic         mask_write,
+  output logic [9:0]   write_word,
+  output logic [31:0]  write_data,
+  output logic [3:0]   write_strb,
 
   // Core domain status
   input  logic         region,
@@ -72,9 +80,6 @@ module umon_regs
   logic        wready_q;
   logic        bvalid_q;
   logic        written;
-  logic [9:0]  write_word;
-  logic [31:0] write_data;
-  logic [3:0]  write_strb;
   logic        perform;
   logic [31:0] interval_merged;
   logic [15:0] enable_merged;
@@ -142,12 +147,16 @@ module umon_regs
       interval_limit <= INTERVAL_RESET - 32'd1;
       class_enable   <= 16'hFFFF;
       bist_request   <= 1'b0;
+      mask_hold      <= 1'b0;
     end else begin
       if (perform & (write_word == 10'h001)) begin
         interval_limit <= interval_stored - 32'd1;
       end
       if (perform & (write_word == 10'h002)) begin
         class_enable <= enable_merged;
+      end
+      if (perform & (write_word == 10'h000) & write_strb[0]) begin
+        mask_hold <= write_data[1];
       end
 
       // The request is a level until the core shows the test as busy.
@@ -158,6 +167,10 @@ module umon_regs
       end
     end
   end
+
+  // The core loads a written mask on both core edges of the register cycle
+  // between the write and bvalid, so the pins change before the response.
+  assign mask_write = written & ~bvalid_q & mask_hold & (write_word[9:4] == 6'h04);
 
   // --------------------------------------------------------------------------
   // Read channel
@@ -262,6 +275,7 @@ module umon_regs
 
   always_comb begin
     case (read_word)
+      10'h000: register_data = {30'h0, mask_hold, 1'b0};
       10'h001: register_data = interval;
       10'h002: register_data = {16'h0, class_enable};
       10'h003: register_data = {seq, 12'h0, alloc_busy, bist_busy | bist_request, init_busy, region};
