@@ -26,7 +26,7 @@
             "inc": [], "data": [], "seconds": 10,
             "plusargs": ["+test=traffic", "+test=workload", "+test=single_class", "+test=latency",
                          "+test=bank_load", "+test=flip", "+test=core_reset", "+test=reg_reset", "+test=bist",
-                         "+test=bist_fault +mem_fault=g_engine[5].u_engine.g_tag[1]", "+test=bist_fault +mem_fault=u_count.u_macro", "+test=axi"]},
+                         "+test=bist_fault +mem_fault=g_engine[5].u_engine.g_tag[1]", "+test=bist_fault +mem_fault=u_count.u_macro", "+test=axi,mask_hold,mask_write,mask_reset,mask_edges"]},
   "spec": "doc/umon_spec.rst",
   "model": "tb/umon_model.sv",
   "macros": ["fakeram7_64x256", "fakeregfile_128x64"],

@@ -249,9 +249,11 @@ package umon_model_pkg;
     int          seq;
     logic [15:0] masks [NUM_CLASSES];
 
-    // Registers
+    // Registers. The allocator reads MASK_HOLD through a core-domain copy.
     logic [31:0] interval;
     logic [15:0] class_enable;
+    bit          mask_hold;
+    bit          hold_copy;
 
     // Memory test results
     logic [15:0] tag_fail;
@@ -306,9 +308,13 @@ package umon_model_pkg;
       register_reset();
     endfunction
 
+    // The masks stay as they are, and the copy of MASK_HOLD follows the
+    // cleared register on the next core edge.
     function void register_reset();
       interval     = INTERVAL_DEFAULT;
       class_enable = CLASS_EN_DEFAULT[15:0];
+      mask_hold    = 1'b0;
+      hold_copy    = 1'b0;
     endfunction
 
     function void memory_test(logic [15:0] failed_tags, logic [3:0] failed_banks);
@@ -579,17 +585,41 @@ package umon_model_pkg;
       masks_from_ways(ways, new_masks);
     endfunction
 
+    // An allocation that completes while the copy of MASK_HOLD is set
+    // leaves the masks as they are.
     function void allocate();
       logic [15:0] new_masks [NUM_CLASSES];
       allocation(1 - region, new_masks);
-      masks = new_masks;
+      if (!hold_copy) begin
+        masks = new_masks;
+      end
+    endfunction
+
+    // Copy of MASK_HOLD that an allocation loading the masks on a core edge
+    // reads, for a CTRL write performed at a register edge. The copy takes
+    // the new value one core edge after the write.
+    function bit copy_at(longint load_edge, longint performed_edge, bit old_value, bit new_value);
+      return (load_edge >= performed_edge + 2) ? new_value : old_value;
+    endfunction
+
+    function logic [15:0] written_mask(logic [15:0] mask, logic [31:0] data, logic [3:0] strobe);
+      logic [15:0] merged;
+      merged = mask;
+      if (strobe[0]) begin
+        merged[7:0] = data[7:0];
+      end
+      if (strobe[1]) begin
+        merged[15:8] = {1'b1, data[14:8]};
+      end
+      return merged;
     endfunction
 
     // -----------------------------------------------------------------------
     // Registers
     // -----------------------------------------------------------------------
 
-    // Applies a write and returns 1 when it requests a memory test
+    // Applies a write once it has completed and returns 1 when it requests
+    // a memory test. The copy of MASK_HOLD has followed by then.
     function bit write_register(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
       address_info_t info;
       logic [31:0]   merged;
@@ -611,7 +641,16 @@ package umon_model_pkg;
             end
           end
         end
+        ADDRESS_MASK: begin
+          if (mask_hold) begin
+            masks[info.class_index] = written_mask(masks[info.class_index], data, strobe);
+          end
+        end
         ADDRESS_CTRL: begin
+          if (strobe[0]) begin
+            mask_hold = data[1];
+            hold_copy = data[1];
+          end
           return strobe[0] && data[0];
         end
         default: begin
@@ -640,6 +679,7 @@ package umon_model_pkg;
       care = 32'hFFFF_FFFF;
       data = 32'd0;
       case (info.kind)
+        ADDRESS_CTRL:      data = {30'd0, mask_hold, 1'b0};
         ADDRESS_INTERVAL:  data = interval;
         ADDRESS_CLASS_EN:  data = {16'h0000, class_enable};
         ADDRESS_STATUS:    data = {16'(seq), 12'h000, 3'b000, 1'(region)};

@@ -120,9 +120,12 @@ module umon_tb;
 
   real         period_ns;
   string       test_name;
+  string       test_list;
+  string       test_names [$];
   string       fault_text;
   int          seed;
   longint      cycle_limit = 0;
+  longint      test_deadline = 0;
 
   longint      cycle;
   int          errors;
@@ -262,6 +265,8 @@ module umon_tb;
   } mask_event_t;
 
   mask_event_t  mask_events [$];
+  mask_event_t  reset_events [$];
+  longint       reset_assert_edge;
   logic [255:0] mask_seen;
   bit           mask_monitor_on;
   bit           phase_check_on;
@@ -462,7 +467,14 @@ module umon_tb;
         axi_wdata     = write_current.data;
         axi_wstrb     = write_current.strobe;
       end
-      if (write_current != null) begin
+      if (write_current != null && write_current.at_edge != 0 && !address_sent && !data_sent &&
+          write_current.at_edge < cycle + 1) begin
+        fail($sformatf("write to 0x%03h missed its edge %0d", write_current.address,
+                       write_current.at_edge));
+        write_current.at_edge = 0;
+      end
+      if (write_current != null && (write_current.at_edge == 0 || write_current.at_edge == cycle + 1 ||
+                                    address_sent || data_sent)) begin
         if (!address_sent && address_wait == 0) begin
           axi_awvalid = 1'b1;
         end
@@ -534,6 +546,11 @@ module umon_tb;
         if (read_current != null && !read_sent && read_current.at_edge == cycle + 1 && !fire_ar) begin
           fail($sformatf("read of 0x%03h not accepted at edge %0d", read_current.address,
                          read_current.at_edge));
+        end
+        if (write_current != null && !address_sent && write_current.at_edge == cycle + 1 &&
+            !(fire_aw && fire_w)) begin
+          fail($sformatf("write to 0x%03h not accepted at edge %0d", write_current.address,
+                         write_current.at_edge));
         end
         if (axi_checks_on) begin
           axi_protocol_checks();
@@ -1296,9 +1313,12 @@ module umon_tb;
     // Resets
     // -----------------------------------------------------------------------
 
-    task automatic monitors_on();
-      mask_seen       = way_mask;
-      mask_events.delete();
+    // The mask monitor can keep running, with its events, across a reset
+    task automatic monitors_on(bit keep_mask_events = 1'b0);
+      if (!keep_mask_events) begin
+        mask_seen = way_mask;
+        mask_events.delete();
+      end
       mask_monitor_on = 1'b1;
       phase_check_on  = 1'b1;
       axi_checks_on   = 1'b1;
@@ -1452,12 +1472,13 @@ module umon_tb;
       bist_start = 1'b0;
     endtask
 
-    task automatic request_bist_ctrl();
+    task automatic request_bist_ctrl(logic [31:0] data = 32'h1);
       axi_access write;
       bist_check_on = 1'b0;
-      write         = make_access(1'b1, ADDR_CTRL, 32'h1, 4'h1);
+      write         = make_access(1'b1, ADDR_CTRL, data, 4'h1);
       write_queue.push_back(write);
       axi_wait(write);
+      void'(model.write_register(ADDR_CTRL, data, 4'h1));
       bist_request_edge = write.data_edge;
     endtask
 
@@ -2561,7 +2582,7 @@ module umon_tb;
       check_mask_registers();
       check_read(count_address(0, 2, 0), 32'd0);
       check_read(count_address(1, 7, MISS_POSITION), 32'd0);
-      check_read(ADDR_CTRL, 32'd0);
+      check_read(ADDR_CTRL, 32'h0000_0002);
       if (bist_done !== 1'b0) begin
         fail("CTRL write without bit 0 started a memory test");
       end
@@ -2679,8 +2700,927 @@ module umon_tb;
     endtask
 
     // -----------------------------------------------------------------------
+    // Way mask writes and MASK_HOLD
+    // -----------------------------------------------------------------------
+
+    function automatic longint performed_edge(axi_access write);
+      return ((write.address_edge > write.data_edge) ? write.address_edge : write.data_edge) + 2;
+    endfunction
+
+    function automatic axi_access mask_access(int class_index, logic [31:0] data, logic [3:0] strobe);
+      logic [11:0] address;
+      address = ADDR_MASK + 12'(4 * class_index);
+      return make_access(1'b1, address, data, strobe);
+    endfunction
+
+    function automatic string mask_difference(logic [255:0] seen, logic [255:0] expected);
+      string text;
+      text = "";
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        if (seen[16*c +: 16] !== expected[16*c +: 16]) begin
+          text = {text, $sformatf(" class %0d 0x%04h (expected 0x%04h)", c, seen[16*c +: 16],
+                                  expected[16*c +: 16])};
+        end
+      end
+      return text;
+    endfunction
+
+    // Compares the recorded mask changes with the expected ones, each no
+    // later than its limit edge where one is given, and clears them
+    task automatic check_mask_events(mask_event_t expected [$], longint limits [$],
+                                     logic [255:0] start, string cause);
+      int count;
+      count = (mask_events.size() > expected.size()) ? mask_events.size() : expected.size();
+      for (int i = 0; i < count; i++) begin
+        if (i >= expected.size()) begin
+          fail($sformatf("%s: way_mask changed at edge %0d, no change expected:%s", cause,
+                         mask_events[i].at,
+                         mask_difference(mask_events[i].value, (i > 0) ? mask_events[i - 1].value : start)));
+        end
+        else if (i >= mask_events.size()) begin
+          fail($sformatf("%s: way_mask change expected at edge %0d not seen:%s", cause,
+                         expected[i].at, mask_difference(mask_seen, expected[i].value)));
+        end
+        else begin
+          if (mask_events[i].value !== expected[i].value) begin
+            fail($sformatf("%s: way_mask at edge %0d:%s", cause, mask_events[i].at,
+                           mask_difference(mask_events[i].value, expected[i].value)));
+          end
+          if (mask_events[i].at != expected[i].at) begin
+            fail($sformatf("%s: way_mask changed at edge %0d, expected at edge %0d", cause,
+                           mask_events[i].at, expected[i].at));
+          end
+          if (i < limits.size() && limits[i] != 0 && mask_events[i].at > limits[i]) begin
+            fail($sformatf("%s: way_mask changed at edge %0d, after edge %0d before BVALID rose",
+                           cause, mask_events[i].at, limits[i]));
+          end
+        end
+      end
+      mask_events.delete();
+      if (mask_seen !== pack_masks(model.masks)) begin
+        fail($sformatf("%s: way_mask differs from the model:%s", cause,
+                       mask_difference(mask_seen, pack_masks(model.masks))));
+      end
+    endtask
+
+    // Applies completed writes to the model in order. A write that changes a
+    // mask shows at the pins whole, on the first core edge after the write
+    // is performed, which is one core edge before BVALID rises.
+    task automatic check_mask_writes(axi_access writes [$]);
+      mask_event_t  expected [$];
+      longint       limits [$];
+      logic [255:0] start;
+      logic [255:0] previous;
+      string        cause;
+      start = pack_masks(model.masks);
+      cause = "";
+      foreach (writes[i]) begin
+        longint performed;
+        longint bvalid_rise;
+        axi_wait(writes[i]);
+        if (writes[i].dropped) begin
+          fail($sformatf("write to 0x%03h dropped", writes[i].address));
+          continue;
+        end
+        performed   = performed_edge(writes[i]);
+        bvalid_rise = writes[i].valid_edge - 2;
+        if (bvalid_rise != performed + 2) begin
+          fail($sformatf("write to 0x%03h performed at edge %0d, BVALID rose at edge %0d",
+                         writes[i].address, performed, bvalid_rise));
+        end
+        previous = pack_masks(model.masks);
+        void'(model.write_register(writes[i].address, writes[i].data, writes[i].strobe));
+        if (pack_masks(model.masks) !== previous) begin
+          expected.push_back('{performed + 1, pack_masks(model.masks)});
+          limits.push_back(bvalid_rise - 1);
+        end
+        if (i > 0) begin
+          cause = {cause, ", "};
+        end
+        cause = {cause, $sformatf("0x%03h <- 0x%08h strobes %b at edge %0d", writes[i].address,
+                                  writes[i].data, writes[i].strobe, performed)};
+      end
+      check_mask_events(expected, limits, start, {"write ", cause});
+    endtask
+
+    task automatic mask_write(int class_index, logic [31:0] data, logic [3:0] strobe = 4'h3);
+      axi_access writes [$];
+      writes.push_back(mask_access(class_index, data, strobe));
+      write_queue.push_back(writes[0]);
+      check_mask_writes(writes);
+    endtask
+
+    // Writes random masks to the given classes, with the hold set
+    task automatic pin_random_masks(logic [15:0] classes);
+      logic [31:0] data;
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        if (classes[c]) begin
+          data = 32'(random64());
+          mask_write(c, data);
+        end
+      end
+    endtask
+
+    // CTRL writes here leave BIST_START at 0
+    task automatic ctrl_write(logic [31:0] data, logic [3:0] strobe = 4'h1);
+      if (strobe[0] && data[0]) begin
+        fail("bench: ctrl_write used to start a memory test");
+      end
+      axi_write(ADDR_CTRL, data, strobe);
+    endtask
+
+    task automatic check_ctrl();
+      check_read(ADDR_CTRL, {30'd0, model.mask_hold, 1'b0});
+    endtask
+
+    // Interval end with the hold set. The allocation runs, as STATUS shows,
+    // and leaves the masks as written.
+    task automatic held_flip(int tolerance = 16);
+      logic [15:0] result [NUM_CLASSES];
+      wait_flip(tolerance);
+      resolve_flip();
+      model.allocation(1 - model.region, result);
+      if (!model.hold_copy) begin
+        fail("bench: held_flip without MASK_HOLD");
+      end
+      if (pack_masks(result) === pack_masks(model.masks)) begin
+        fail("bench: the allocation gives the pinned masks");
+      end
+      model.allocate();
+      if (!alloc_busy_seen) begin
+        fail("STATUS.ALLOC_BUSY never seen during an allocation with MASK_HOLD set");
+      end
+      step(8);
+      check_masks_kept();
+      sweep_counts(1 - model.region, 16'h8421);
+    endtask
+
+    // Interval end at an unknown time, after a reset or a memory test
+    task automatic sync_flip();
+      longint change_edge;
+      wait_flip(0);
+      resolve_flip();
+      model.allocate();
+      check_allocation(flip_low, 4000, change_edge);
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Resets around mask writes
+    // -----------------------------------------------------------------------
+
+    // Core reset asserted between two edges, unless the caller has done so.
+    // The held writes are queued in reset and taken at the first edges the
+    // slave allows. The masks must be all ones within eight edges.
+    task automatic core_reset_pulse(axi_access held [$], bit asserted = 1'b0);
+      longint release_edge;
+      if (!asserted) begin
+        between_edges();
+        core_rst_n = 1'b0;
+      end
+      reset_assert_edge = cycle;
+      traffic_stop      = 1'b1;
+      monitors_off();
+      mask_monitor_on = 1'b1;
+      note("core reset asserted");
+      step(12);
+      axi_abort();
+      response_ready_percent = 100;
+      model.core_reset();
+      foreach (held[i]) begin
+        write_queue.push_back(held[i]);
+      end
+      arready_rise_edge  = 0;
+      awready_rise_edge  = 0;
+      ready_rise_edge[0] = 0;
+      ready_rise_edge[1] = 0;
+      step(8);
+      if (way_mask !== {256{1'b1}}) begin
+        fail("way_mask not all ones during core reset");
+      end
+      if (mask_events.size() > 0 && mask_events[mask_events.size() - 1].at > reset_assert_edge + 8) begin
+        fail($sformatf("way_mask all ones at edge %0d, core reset asserted after edge %0d",
+                       mask_events[mask_events.size() - 1].at, reset_assert_edge));
+      end
+      reset_events = mask_events;
+      mask_events.delete();
+      if (!asserted && (reset_events.size() > 1 ||
+                        (reset_events.size() == 1 && reset_events[0].value !== {256{1'b1}}))) begin
+        fail($sformatf("way_mask changed %0d times in core reset", reset_events.size()));
+      end
+
+      between_edges();
+      core_rst_n   = 1'b1;
+      release_edge = cycle;
+      note("core reset released");
+      wait_ports_open(400);
+      check_ready_delay(release_edge);
+      interval_start = ports_open_edge;
+      monitors_on(1'b1);
+      bist_done_expected = 1'b0;
+      bist_pass_expected = 1'b0;
+      bist_check_on      = 1'b1;
+    endtask
+
+    // Register reset, released in the cycle before a register edge
+    task automatic register_reset_pulse(axi_access held [$]);
+      int     phase_parity;
+      longint assert_edge;
+      longint fall_edge;
+      phase_parity = register_edges_parity();
+      between_edges();
+      reg_rst_n      = 1'b0;
+      axi_checks_on  = 1'b0;
+      phase_check_on = 1'b0;
+      note("register reset asserted");
+
+      // Handshake outputs and axi_phase low from the next register edge
+      assert_edge = cycle;
+      fall_edge   = cycle + 1;
+      if (fall_edge % 2 != phase_parity) begin
+        fall_edge++;
+      end
+      for (int k = 0; k < 10; k++) begin
+        step(1);
+        if (cycle >= fall_edge &&
+            (axi_phase !== 1'b0 || axi_awready !== 1'b0 || axi_wready !== 1'b0 ||
+             axi_arready !== 1'b0 || axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)) begin
+          fail($sformatf("AXI4-Lite ready or valid output or axi_phase high after edge %0d, register reset asserted after edge %0d",
+                         cycle, assert_edge));
+          break;
+        end
+      end
+      axi_abort();
+      response_ready_percent = 100;
+      model.register_reset();
+      foreach (held[i]) begin
+        write_queue.push_back(held[i]);
+      end
+      arready_rise_edge = 0;
+      awready_rise_edge = 0;
+      step(10);
+      while (cycle % 2 != phase_parity) begin
+        @(negedge clk);
+      end
+      between_edges();
+      reg_rst_n = 1'b1;
+      note("register reset released");
+      foreach (held[i]) begin
+        axi_wait(held[i], 200);
+      end
+      step(12);
+      monitors_on(1'b1);
+    endtask
+
+    // Held CTRL and MASK writes go at the first edges the slave allows
+    task automatic check_first_writes(axi_access ctrl, axi_access mask);
+      if (ctrl.address_edge != awready_rise_edge || ctrl.data_edge != awready_rise_edge) begin
+        fail($sformatf("held CTRL write taken at edges %0d and %0d, AWREADY rose for edge %0d",
+                       ctrl.address_edge, ctrl.data_edge, awready_rise_edge));
+      end
+      if (mask.address_edge != ctrl.response_edge + 2 || mask.data_edge != ctrl.response_edge + 2) begin
+        fail($sformatf("MASK write taken at edge %0d, the slave was free for edge %0d",
+                       mask.address_edge, ctrl.response_edge + 2));
+      end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Runs of the way mask writes
+    // -----------------------------------------------------------------------
+
+    // MASK_HOLD and allocations
+    task automatic run_mask_hold();
+      int unsigned hits [NUM_CLASSES][NUM_WAYS];
+      logic [31:0] data;
+      status_t     status;
+      axi_access    access;
+      int           changed;
+      logic [255:0] pinned;
+      start_up();
+      set_interval(4096);
+
+      // Readback and byte strobe 0
+      check_ctrl();
+      ctrl_write(32'h2);
+      check_ctrl();
+      ctrl_write(32'h0, 4'hE);
+      check_ctrl();
+      ctrl_write(32'hFFFF_FFFC, 4'hF);
+      check_ctrl();
+      ctrl_write(32'hFFFF_FFFE, 4'h1);
+      check_ctrl();
+      ctrl_write(32'h0, 4'h0);
+      check_ctrl();
+      ctrl_write(32'h0, 4'h1);
+      check_ctrl();
+      ctrl_write(32'hFFFF_FFFE, 4'hE);
+      check_ctrl();
+      ctrl_write(32'h0000_00FE, 4'hF);
+      check_ctrl();
+      ctrl_write(32'h0000_0000, 4'hF);
+      check_ctrl();
+      check_status_quiet();
+      check_read(ADDR_BIST_STAT, 32'd0);
+
+      // MASK writes without the hold are ignored
+      mask_write(3, 32'h0000_00F0, 4'hF);
+      mask_write(15, 32'h0000_0000, 4'h3);
+      mask_write(0, 32'h1234_0000, 4'h1);
+      check_mask_registers();
+
+      // Allocations with the hold set leave the masks
+      quiet_flip();
+      ctrl_write(32'h2);
+      pin_random_masks(16'hFFFF);
+      check_mask_registers();
+      random_curves(hits, 20);
+      for (int round = 0; round < 2; round++) begin
+        curve_traffic(hits);
+        settle();
+        held_flip();
+        check_mask_registers();
+        check_ctrl();
+      end
+
+      // Clearing the hold keeps the masks up to the next allocation
+      ctrl_write(32'h0);
+      step(300);
+      check_masks_kept();
+      data = 32'(random64());
+      mask_write(9, data);
+      check_mask_registers();
+      random_curves(hits, 20);
+      curve_traffic(hits);
+      settle();
+      pinned = pack_masks(model.masks);
+      quiet_flip();
+      changed = 0;
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        if (pinned[16*c +: 16] !== model.masks[c]) begin
+          changed++;
+        end
+      end
+      if (changed < 2) begin
+        fail($sformatf("bench: the allocation after the hold changed %0d masks", changed));
+      end
+      check_mask_registers();
+
+      // The hold set again keeps the allocation result
+      ctrl_write(32'h2);
+      random_curves(hits, 20);
+      curve_traffic(hits);
+      settle();
+      held_flip();
+      read_status(status, access);
+      if (status.seq !== 16'(model.seq)) begin
+        fail($sformatf("STATUS SEQ %0d, expected %0d", status.seq, model.seq));
+      end
+      ctrl_write(32'h0);
+      check_ctrl();
+    endtask
+
+    // MASK write rules and timing at the pins
+    task automatic run_mask_write();
+      axi_access   writes [$];
+      axi_access   write;
+      axi_access   read;
+      logic [31:0] data;
+      logic [3:0]  strobe;
+      logic [15:0] old_mask;
+      logic [3:0]  strobes [8];
+      start_up();
+      ctrl_write(32'h2);
+      check_ctrl();
+
+      // Byte strobes, bit 15 and the reserved bits
+      mask_write(0, 32'hABCD_1234, 4'b0001);
+      mask_write(1, 32'h5A5A_0000, 4'b0011);
+      mask_write(2, 32'hFFFF_7F00, 4'b0010);
+      mask_write(2, 32'h0000_0055, 4'b0001);
+      mask_write(3, 32'h0000_00FF, 4'b1100);
+      mask_write(4, 32'h1234_5678, 4'b0000);
+      mask_write(5, 32'h0000_1234, 4'b1111);
+      mask_write(6, 32'hFFFF_0001, 4'b1101);
+      mask_write(7, 32'h0000_8000, 4'b0010);
+      mask_write(8, 32'h0000_7FFF, 4'b1011);
+      mask_write(8, 32'h0000_0000, 4'b0011);
+      check_mask_registers();
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        if (model.masks[c][15] !== 1'b1) begin
+          fail($sformatf("bench: model mask of class %0d without bit 15", c));
+        end
+      end
+      strobes = '{4'b0001, 4'b0010, 4'b0011, 4'b0100, 4'b1000, 4'b1111, 4'b0110, 4'b1001};
+      for (int k = 0; k < 32; k++) begin
+        data   = 32'(random64());
+        strobe = strobes[random_below(8)];
+        mask_write(random_below(NUM_CLASSES), data, strobe);
+      end
+      check_mask_registers();
+
+      // Low address bits ignored, unmapped neighbours untouched
+      write = make_access(1'b1, 12'h107, 32'h0000_0F0F, 4'h3);
+      writes.push_back(write);
+      write_queue.push_back(write);
+      check_mask_writes(writes);
+      writes.delete();
+      axi_write(12'h0FC, 32'h0000_0000);
+      axi_write(12'h140, 32'h0000_0000);
+      check_masks_kept();
+      check_read(12'h140, 32'd0);
+      check_mask_registers();
+
+      // Address and data in either order, with slow responses
+      response_ready_percent = 40;
+      for (int k = 0; k < 8; k++) begin
+        data                = 32'(random64());
+        write               = mask_access(k + 4, data, 4'h3);
+        write.address_delay = (k % 2 == 0) ? k + 1 : 0;
+        write.data_delay    = (k % 2 == 0) ? 0 : k + 1;
+        writes.push_back(write);
+        write_queue.push_back(write);
+        check_mask_writes(writes);
+        writes.delete();
+      end
+      response_ready_percent = 100;
+
+      // A read meeting a MASK write on one edge returns the old mask
+      for (int k = 0; k < 4; k++) begin
+        old_mask = model.masks[10 + k];
+        data     = 32'(random64());
+        write    = mask_access(10 + k, data, 4'h3);
+        read     = make_access(1'b0, ADDR_MASK + 12'(4 * (10 + k)), 0, 0);
+        writes.push_back(write);
+        write_queue.push_back(write);
+        read_queue.push_back(read);
+        axi_wait(read);
+        check_mask_writes(writes);
+        writes.delete();
+        if (write.address_edge != read.address_edge || write.data_edge != read.address_edge) begin
+          fail("bench: MASK write and read not transferred on one edge");
+        end
+        if (read.read_data !== {16'h0000, old_mask}) begin
+          fail($sformatf("MASK read meeting a write returned 0x%08h, expected the old 0x%08h",
+                         read.read_data, {16'h0000, old_mask}));
+        end
+        check_read(ADDR_MASK + 12'(4 * (10 + k)), {16'h0000, model.masks[10 + k]});
+      end
+
+      // Back-to-back writes change one class at a time
+      for (int c = 0; c < 6; c++) begin
+        data  = 32'(random64());
+        write = mask_access((3 * c + 1) % NUM_CLASSES, data, (c == 2) ? 4'h1 : 4'h3);
+        writes.push_back(write);
+        write_queue.push_back(write);
+      end
+      check_mask_writes(writes);
+      writes.delete();
+      check_mask_registers();
+
+      // A MASK write sees the hold left by the CTRL write before it
+      for (int k = 0; k < 4; k++) begin
+        data = (k % 2 == 0) ? 32'h0 : 32'h2;
+        writes.push_back(make_access(1'b1, ADDR_CTRL, data, 4'h1));
+        data = 32'(random64());
+        writes.push_back(mask_access(k, data, 4'h3));
+        data = 32'(random64());
+        writes.push_back(mask_access(k + 8, data, 4'h3));
+        foreach (writes[i]) begin
+          write_queue.push_back(writes[i]);
+        end
+        check_mask_writes(writes);
+        writes.delete();
+        check_ctrl();
+      end
+      check_mask_registers();
+      check_status_quiet();
+    endtask
+
+    // Resets and memory tests with the hold set
+    task automatic run_mask_reset();
+      int unsigned  hits [NUM_CLASSES][NUM_WAYS];
+      axi_access    held [$];
+      axi_access    ctrl;
+      axi_access    mask;
+      axi_access    write;
+      status_t      status;
+      axi_access    access;
+      logic [31:0]  data;
+      logic [255:0] previous;
+      logic [255:0] written;
+      logic [255:0] faulty;
+      longint       target;
+      longint       performed;
+      longint       test_length;
+      bit           written_seen;
+      start_up();
+      set_interval(4096);
+      quiet_flip();
+      random_curves(hits, 12);
+
+      // Test started by 0x3, with MASK writes at its start and during it
+      ctrl_write(32'h2);
+      pin_random_masks(16'hFFFF);
+      held.delete();
+      held.push_back(make_access(1'b1, ADDR_CTRL, 32'h3, 4'h1));
+      for (int k = 0; k < 2; k++) begin
+        data = 32'(random64());
+        held.push_back(mask_access(5 + 4 * k, data, 4'h3));
+      end
+      bist_check_on = 1'b0;
+      foreach (held[i]) begin
+        write_queue.push_back(held[i]);
+      end
+      check_mask_writes(held);
+      bist_request_edge = held[0].data_edge;
+      check_ctrl();
+      data = 32'(random64());
+      mask_write(2, data);
+      read_status(status, access);
+      if (status.bist_busy !== 1'b1 || bist_done !== 1'b0) begin
+        fail("bench: memory test over before the MASK write");
+      end
+      wait_bist_done();
+      test_length = bist_done_edge - bist_request_edge;
+      finish_bist();
+      check_masks_kept();
+      check_ctrl();
+      check_mask_registers();
+      sync_flip();
+      curve_traffic(hits);
+      settle();
+      held_flip();
+
+      // Memory test from the pin keeps the hold
+      request_bist_pin();
+      step(20);
+      data = 32'(random64());
+      mask_write(11, data);
+      wait_bist_done();
+      finish_bist();
+      check_masks_kept();
+      check_ctrl();
+
+      // MASK writes across the sweep and the end of a test. A test from an
+      // idle block always takes as long as the first one.
+      request_bist_ctrl(32'h3);
+      target = bist_request_edge + test_length - 60;
+      if (target % 2 != register_edges_parity()) begin
+        target++;
+      end
+      held.delete();
+      for (int k = 0; k < 12; k++) begin
+        data  = 32'(random64());
+        write = mask_access(k, data, 4'h3);
+        if (k == 0) begin
+          write.at_edge = target;
+        end
+        held.push_back(write);
+        write_queue.push_back(write);
+      end
+      wait_bist_done();
+      check_mask_writes(held);
+      if (performed_edge(held[0]) >= bist_done_edge - 8 ||
+          performed_edge(held[held.size() - 1]) <= bist_done_edge) begin
+        fail($sformatf("bench: MASK writes at edges %0d to %0d, memory test over at edge %0d",
+                       performed_edge(held[0]), performed_edge(held[held.size() - 1]), bist_done_edge));
+      end
+      finish_bist();
+      check_masks_kept();
+      check_ctrl();
+      check_mask_registers();
+
+      // Test started by 0x1, with a MASK write during it
+      request_bist_ctrl(32'h1);
+      check_ctrl();
+      data = 32'(random64());
+      mask_write(6, data);
+      read_status(status, access);
+      if (status.bist_busy !== 1'b1) begin
+        fail("bench: memory test over before the MASK write");
+      end
+      wait_bist_done();
+      finish_bist();
+      check_masks_kept();
+      check_mask_registers();
+      check_ctrl();
+      if (pack_masks(model.masks) === {256{1'b1}}) begin
+        fail("bench: pinned masks all ones");
+      end
+      sync_flip();
+      check_mask_registers();
+
+      // Register reset with the hold set
+      ctrl_write(32'h2);
+      pin_random_masks(16'h00FF);
+      held.delete();
+      register_reset_pulse(held);
+      check_masks_kept();
+      check_ctrl();
+      check_mask_registers();
+      set_interval(4096);
+      sync_flip();
+      curve_traffic(hits);
+      settle();
+      quiet_flip();
+      check_mask_registers();
+
+      // Writes on the first edges after a register reset
+      ctrl_write(32'h2);
+      pin_random_masks(16'h0F0F);
+      data = 32'(random64());
+      ctrl = make_access(1'b1, ADDR_CTRL, 32'h2, 4'h1);
+      mask = mask_access(12, data, 4'h3);
+      held.delete();
+      held.push_back(ctrl);
+      held.push_back(mask);
+      register_reset_pulse(held);
+      check_first_writes(ctrl, mask);
+      check_mask_writes(held);
+      check_ctrl();
+      set_interval(4096);
+      sync_flip();
+      curve_traffic(hits);
+      settle();
+      held_flip();
+
+      // Writes on the first edges after a core reset, in the sweep
+      data = 32'(random64());
+      ctrl = make_access(1'b1, ADDR_CTRL, 32'h2, 4'h1);
+      mask = mask_access(3, data, 4'h3);
+      held.delete();
+      held.push_back(ctrl);
+      held.push_back(mask);
+      core_reset_pulse(held);
+      axi_wait(ctrl, 400);
+      axi_wait(mask, 400);
+      check_first_writes(ctrl, mask);
+      note($sformatf("CTRL and MASK writes performed at edges %0d and %0d, sample ports ready at edge %0d",
+                     performed_edge(ctrl), performed_edge(mask), ports_open_edge));
+      if (performed_edge(mask) + 1 >= ports_open_edge) begin
+        fail($sformatf("bench: MASK write performed at edge %0d, after the initialization sweep ended at %0d",
+                       performed_edge(mask), ports_open_edge));
+      end
+      check_mask_writes(held);
+      check_ctrl();
+      check_mask_registers();
+      set_interval(4096);
+      curve_traffic(hits);
+      settle();
+      held_flip();
+
+      // Core reset with the hold set
+      pin_random_masks(16'hF0F0);
+      held.delete();
+      core_reset_pulse(held);
+      check_masks_kept();
+      check_ctrl();
+      check_mask_registers();
+      set_interval(4096);
+      curve_traffic(hits);
+      settle();
+      quiet_flip();
+      check_mask_registers();
+
+      // MASK write meeting a core reset. The reset is asserted before the
+      // write's register edge, before its load edge and after it. The edge on
+      // which the mask registers take the reset is not given, so the written
+      // mask may show before all masks turn to ones, never with them.
+      for (int offset = 0; offset < 3; offset++) begin
+        ctrl_write(32'h2);
+        pin_random_masks(16'hFFFF);
+        data   = 32'(random64());
+        target = cycle + 8;
+        if (target % 2 != register_edges_parity()) begin
+          target++;
+        end
+        write         = mask_access(7, data, 4'h3);
+        write.at_edge = target;
+        write_queue.push_back(write);
+        performed = target + 2;
+        previous  = pack_masks(model.masks);
+        written   = previous;
+        written[16*7 +: 16] = model.written_mask(model.masks[7], data, 4'h3);
+        faulty    = {256{1'b1}};
+        faulty[16*7 +: 16] = written[16*7 +: 16];
+        while (cycle < performed + longint'(offset) - 2) begin
+          step(1);
+        end
+        between_edges();
+        core_rst_n = 1'b0;
+        held.delete();
+        core_reset_pulse(held, 1'b1);
+        written_seen = 1'b0;
+        foreach (reset_events[i]) begin
+          if (reset_events[i].value === faulty) begin
+            fail($sformatf("MASK write over the core reset: class 7 0x%04h with the others reset at edge %0d",
+                           faulty[16*7 +: 16], reset_events[i].at));
+          end
+          else if (reset_events[i].value === written && reset_events[i].at == performed + 1 &&
+                   i == 0 && written !== previous) begin
+            written_seen = 1'b1;
+          end
+          else if (reset_events[i].value !== {256{1'b1}} || i != reset_events.size() - 1) begin
+            fail($sformatf("way_mask at edge %0d around a MASK write and a core reset:%s",
+                           reset_events[i].at, mask_difference(reset_events[i].value, {256{1'b1}})));
+          end
+        end
+        note($sformatf("core reset asserted after edge %0d, MASK write performed at edge %0d: written mask %s, all ones at edge %0d",
+                       reset_assert_edge, performed, written_seen ? "shown" : "not shown",
+                       (reset_events.size() > 0) ? reset_events[reset_events.size() - 1].at : 0));
+        if (offset == 2 && !written_seen) begin
+          fail($sformatf("MASK write performed at edge %0d before the core reset not seen at edge %0d",
+                         performed, performed + 1));
+        end
+        check_masks_kept();
+        check_ctrl();
+        check_mask_registers();
+      end
+      check_status_quiet();
+    endtask
+
+    // Scrambles classes 0, 6 and 13 with the hold set, so the next applied
+    // allocation shows at the pins
+    task automatic scramble_masks(bit keep_hold);
+      logic [31:0] data;
+      ctrl_write(32'h2);
+      for (int c = 0; c < NUM_CLASSES; c += 6) begin
+        data = 32'(random64());
+        mask_write(c + (c / 12), data);
+      end
+      if (!keep_hold) begin
+        ctrl_write(32'h0);
+      end
+    endtask
+
+    // CTRL and MASK writes on both sides of the edge at which an allocation
+    // completes. The curves are the same in every interval, so the
+    // allocation takes the same time, and the interval length sets the
+    // parity of its completion edge against the register edges.
+    task automatic run_mask_edges();
+      int unsigned  hits [NUM_CLASSES][NUM_WAYS];
+      longint       completion;
+      longint       change_edge;
+      longint       period_offset;
+      longint       predicted;
+      longint       performed;
+      longint       length;
+      int           kind;
+      int           late;
+      bit           odd_phase;
+      bit           hold_before;
+      bit           hold_after;
+      axi_access    write;
+      logic [31:0]  data;
+      mask_event_t  expected [$];
+      longint       limits [$];
+      logic [255:0] previous;
+      logic [255:0] start;
+      start_up();
+      set_interval(4096);
+      quiet_flip();
+      random_curves(hits, 8);
+      hits[2][0] = 30;
+
+      // Two allocations of the curves, one interval apart
+      curve_traffic(hits);
+      settle();
+      wait_flip(16);
+      resolve_flip();
+      model.allocate();
+      check_allocation(flip_low, 700, change_edge);
+      completion = change_edge;
+      if (mask_seen === {256{1'b1}}) begin
+        fail("bench: calibration allocation gives all ones");
+      end
+      curve_traffic(hits);
+      settle();
+      scramble_masks(1'b0);
+      wait_flip(16);
+      resolve_flip();
+      model.allocate();
+      check_allocation(flip_low, 700, change_edge);
+      period_offset = change_edge - completion - 4096;
+      completion    = change_edge;
+      note($sformatf("allocation completes at edge %0d, interval period 4096 %s %0d", completion,
+                     (period_offset < 0) ? "-" : "+", (period_offset < 0) ? -period_offset : period_offset));
+      if (change_edge == 0 || period_offset < -2 || period_offset > 2) begin
+        fail("bench: allocation completion not repeatable");
+        return;
+      end
+
+      // Kinds: 0 CTRL sets the hold, 1 CTRL clears it, 2 MASK write with
+      // the hold set. Odd phase: the completion edge follows a register
+      // edge. Late: the write is performed on the later register edge.
+      for (int trial = 0; trial < 10; trial++) begin
+        kind      = (trial % 5 == 4) ? 2 : (trial % 5) / 2;
+        late      = (trial % 5 == 4) ? 1 : (trial % 2 == 0) ? 1 : 0;
+        odd_phase = (trial < 5);
+
+        curve_traffic(hits);
+        settle();
+        scramble_masks(kind != 0);
+        predicted = completion + 4096 + period_offset;
+        if (((predicted - 1) % 2 == register_edges_parity()) != odd_phase) begin
+          predicted++;
+        end
+        length = predicted - completion - period_offset;
+        set_interval(32'(length));
+
+        // Register edge of the write around the completion edge
+        if (kind == 2) begin
+          performed = odd_phase ? predicted - 1 : predicted - 2;
+        end
+        else if (odd_phase) begin
+          performed = late ? predicted - 1 : predicted - 3;
+        end
+        else begin
+          performed = late ? predicted : predicted - 2;
+        end
+        hold_before = model.mask_hold;
+        if (kind == 2) begin
+          data  = 32'(random64());
+          write = mask_access(4, data, 4'h3);
+        end
+        else begin
+          write = make_access(1'b1, ADDR_CTRL, (kind == 0) ? 32'h2 : 32'h0, 4'h1);
+        end
+        hold_after    = (kind == 1) ? 1'b0 : 1'b1;
+        write.at_edge = performed - 2;
+        if (cycle > write.at_edge - 8) begin
+          fail("bench: no time left to schedule the write");
+        end
+        write_queue.push_back(write);
+        while (cycle < predicted + 24 || !write.done) begin
+          step(1);
+        end
+
+        // Expected pins: the allocation applies if the copy reads 0 on the
+        // completion edge
+        model.flip(predicted - 1024, predicted);
+        model.hold_copy = model.copy_at(predicted, performed, hold_before, hold_after);
+        previous = pack_masks(model.masks);
+        start  = previous;
+        model.allocate();
+        expected.delete();
+        if (pack_masks(model.masks) !== previous) begin
+          expected.push_back('{predicted, pack_masks(model.masks)});
+        end
+        previous = pack_masks(model.masks);
+        void'(model.write_register(write.address, write.data, write.strobe));
+        if (pack_masks(model.masks) !== previous) begin
+          expected.push_back('{performed + 1, pack_masks(model.masks)});
+        end
+        if (kind == 2 && model.masks[4] === previous[16*4 +: 16]) begin
+          fail("bench: MASK write of the same value");
+        end
+        if (expected.size() == 1 && expected[0].at == predicted && mask_events.size() == 1 &&
+            mask_events[0].value === expected[0].value) begin
+          completion = mask_events[0].at;
+        end
+        else begin
+          completion = predicted;
+        end
+        note($sformatf("%s at edge %0d, allocation completing at edge %0d: %s",
+                       (kind == 2) ? "MASK write" : (kind == 0) ? "hold set" : "hold cleared",
+                       performed, predicted,
+                       (kind == 2) ? "write applies" :
+                       (expected.size() > 0) ? "allocation applies" : "masks kept"));
+        limits.delete();
+        check_mask_events(expected, limits, start,
+                          $sformatf("%s performed at edge %0d, allocation at edge %0d",
+                                    (kind == 2) ? "MASK write" : "CTRL write", performed, predicted));
+        check_status_quiet();
+        check_ctrl();
+      end
+      set_interval(4096);
+      ctrl_write(32'h0);
+    endtask
+
+    // -----------------------------------------------------------------------
     // Main
     // -----------------------------------------------------------------------
+
+    // Clears the bench between chained tests, each of which starts from its
+    // own reset
+    task automatic restart();
+      traffic_stop = 1'b1;
+      step(4);
+      monitors_off();
+      axi_abort();
+      write_queue.delete();
+      read_queue.delete();
+      for (int p = 0; p < 2; p++) begin
+        port_queue[p].delete();
+        port_fire[p] = 1'b0;
+      end
+      ports_closed_expected  = 1'b0;
+      response_ready_percent = 100;
+      traffic_classes        = 16'hFFFF;
+      traffic_percent        = 70;
+      tag_pool               = 40;
+      set_pool               = 64;
+      mask_events.delete();
+    endtask
 
     task automatic finish_bench();
       traffic_stop = 1'b1;
@@ -2845,54 +3785,86 @@ module umon_tb;
     reg_rst_n       = 1'b0;
     void'($value$plusargs("seed=%d", seed));
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "traffic";
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "traffic";
     end
-    model     = new();
-    generator = new();
     steps.parse_fault();
 
-    case (test_name)
-      "traffic":      cycle_limit = 320000;
-      "workload":     cycle_limit = 60000;
-      "single_class": cycle_limit = 40000;
-      "latency":      cycle_limit = 40000;
-      "bank_load":    cycle_limit = 60000;
-      "flip":         cycle_limit = 60000;
-      "core_reset":   cycle_limit = 60000;
-      "reg_reset":    cycle_limit = 60000;
-      "bist":         cycle_limit = 120000;
-      "bist_fault":   cycle_limit = 40000;
-      "axi":          cycle_limit = 60000;
-      default: begin
-        $display("BENCH FAIL unknown test %s", test_name);
-        $finish;
+    // A run can chain tests, separated by commas
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_list.len(); i++) begin
+        if (i == test_list.len() || test_list[i] == ",") begin
+          test_names.push_back(test_list.substr(first, i - 1));
+          first = i + 1;
+        end
       end
-    endcase
+    end
 
-    case (test_name)
-      "traffic":      steps.run_traffic();
-      "workload":     steps.run_workload();
-      "single_class": steps.run_single_class();
-      "latency":      steps.run_latency();
-      "bank_load":    steps.run_bank_load();
-      "flip":         steps.run_flip();
-      "core_reset":   steps.run_core_reset();
-      "reg_reset":    steps.run_reg_reset();
-      "bist":         steps.run_bist();
-      "bist_fault":   steps.run_bist_fault();
-      "axi":          steps.run_axi();
-      default:        ;
-    endcase
+    foreach (test_names[i]) begin
+      test_name = test_names[i];
+      if (i > 0) begin
+        steps.restart();
+      end
+      model     = new();
+      generator = new();
+
+      case (test_name)
+        "traffic":      cycle_limit = 320000;
+        "workload":     cycle_limit = 60000;
+        "single_class": cycle_limit = 40000;
+        "latency":      cycle_limit = 40000;
+        "bank_load":    cycle_limit = 60000;
+        "flip":         cycle_limit = 60000;
+        "core_reset":   cycle_limit = 60000;
+        "reg_reset":    cycle_limit = 60000;
+        "bist":         cycle_limit = 120000;
+        "bist_fault":   cycle_limit = 40000;
+        "axi":          cycle_limit = 60000;
+        "mask_hold":    cycle_limit = 40000;
+        "mask_write":   cycle_limit = 20000;
+        "mask_reset":   cycle_limit = 80000;
+        "mask_edges":   cycle_limit = 90000;
+        default: begin
+          $display("BENCH FAIL unknown test %s", test_name);
+          $finish;
+        end
+      endcase
+      test_deadline = cycle + cycle_limit;
+
+      case (test_name)
+        "traffic":      steps.run_traffic();
+        "workload":     steps.run_workload();
+        "single_class": steps.run_single_class();
+        "latency":      steps.run_latency();
+        "bank_load":    steps.run_bank_load();
+        "flip":         steps.run_flip();
+        "core_reset":   steps.run_core_reset();
+        "reg_reset":    steps.run_reg_reset();
+        "bist":         steps.run_bist();
+        "bist_fault":   steps.run_bist_fault();
+        "axi":          steps.run_axi();
+        "mask_hold":    steps.run_mask_hold();
+        "mask_write":   steps.run_mask_write();
+        "mask_reset":   steps.run_mask_reset();
+        "mask_edges":   steps.run_mask_edges();
+        default:        ;
+      endcase
+      steps.note($sformatf("%s done, %0d errors so far", test_name, errors));
+    end
+    test_name = test_list;
     steps.finish_bench();
   end
 
   initial begin : watchdog
-    #1;
-    wait (cycle_limit != 0);
-    #(period_ns * real'(cycle_limit));
-    steps.fail($sformatf("watchdog: %s still running after %0d cycles", test_name, cycle_limit));
-    steps.finish_bench();
+    forever begin
+      @(posedge clk);
+      if (test_deadline != 0 && cycle > test_deadline) begin
+        steps.fail($sformatf("watchdog: %s still running after %0d cycles", test_name, cycle_limit));
+        steps.finish_bench();
+      end
+    end
   end
 
 endmodule
