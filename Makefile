@@ -17,6 +17,10 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
 
+# The base layout is release 1.0's, rebuilt from its own RTL: the files that
+# release 1.1 changed are kept under base/, the rest are shared.
+BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(wildcard base/$(file)),base/$(file),$(file)))
+
 export NUM_THREADS BUILD_DIR FLOW_SDC RTL_FILES
 
 SETTINGS  := flow/settings.tcl
@@ -25,9 +29,10 @@ LOGS      := $(BUILD_DIR)/logs
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place cts route eco final gds flow-ci checks check-floorplan ci ci-function ci-early own-checks own-checks-bad views \
-        handoff handoff-update handoff-match views-check views-check-bad check-floorplan-bad early picture route-picture targets targets-bad signoff clean FORCE
+        handoff handoff-update handoff-match views-check views-check-bad check-floorplan-bad early picture route-picture targets targets-bad signoff clean FORCE \
+        eco-gds eco-start eco-change eco-timing eco-final eco-synth base-match
 
-all: gds
+all: gds eco-gds
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -59,11 +64,12 @@ place: $(BUILD_DIR)/4_place.odb
 cts: $(BUILD_DIR)/5_cts.odb
 
 $(BUILD_DIR)/synth.sha256: FORCE
-	$(call digest,$(RTL_FILES) flow/synth.tcl flow/synth_db.tcl $(SETTINGS))
+	@scripts/base_sources.sh $(BASE_RTL_FILES)
+	$(call digest,$(BASE_RTL_FILES) flow/synth.tcl flow/synth_db.tcl $(SETTINGS))
 
 $(BUILD_DIR)/1_synth.odb: $(BUILD_DIR)/synth.sha256
-	@echo "yosys flow/synth.tcl -> $(LOGS)/synth.log"
-	@$(YOSYS) -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
+	@echo "yosys flow/synth.tcl (base) -> $(LOGS)/synth.log"
+	@RTL_FILES="$(BASE_RTL_FILES)" $(YOSYS) -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
 	$(call run_openroad,flow/synth_db.tcl,synth_db)
 
 $(BUILD_DIR)/floorplan.sha256: $(BUILD_DIR)/1_synth.odb FORCE
@@ -106,6 +112,7 @@ route: $(BUILD_DIR)/6_route.odb
 eco: $(BUILD_DIR)/6_eco.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
+eco-gds: $(BUILD_DIR)/7_final.gds
 
 $(BUILD_DIR)/route.sha256: $(BUILD_DIR)/5_cts.odb FORCE
 	$(call digest,$< flow/route.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES))
@@ -138,6 +145,77 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.sha256
 	$(call run_openroad,flow/final.tcl,final)
 
 # ------------------------------------------------------------------------------
+# Release 1.1 change on the base layout
+# ------------------------------------------------------------------------------
+
+# The base layout (stages 1 to 6) is release 1.0's, and make base-match
+# compares it with the release 1.0 checksums. The change starts from its
+# final database with only the fill taken out, which is also the start of
+# the frozen check.
+ECO_DIR    := $(BUILD_DIR)/eco
+ECO_MODES  := func shift capture bist
+eco-start: $(BUILD_DIR)/7_start.odb
+eco-change: $(BUILD_DIR)/7_route.odb
+eco-timing: $(BUILD_DIR)/7_eco.odb
+eco-final: $(BUILD_DIR)/7_final.odb
+eco-synth: $(ECO_DIR)/1_synth.v
+
+# Synthesis of the release 1.1 RTL, which the equivalence check compares the
+# changed netlist with
+$(ECO_DIR)/synth.sha256: FORCE
+	$(call digest,$(RTL_FILES) flow/synth.tcl $(SETTINGS))
+
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/synth.sha256
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "yosys flow/synth.tcl (release 1.1) -> $(ECO_DIR)/logs/synth.log"
+	@BUILD_DIR=$(ECO_DIR) $(YOSYS) -c flow/synth.tcl > $(ECO_DIR)/logs/synth.log 2>&1 || { tail -40 $(ECO_DIR)/logs/synth.log; exit 1; }
+
+$(BUILD_DIR)/eco_start.sha256: $(BUILD_DIR)/6_final.odb FORCE
+	$(call digest,$< flow/eco_start.tcl $(SETTINGS))
+
+$(BUILD_DIR)/7_start.odb: $(BUILD_DIR)/eco_start.sha256
+	$(call run_openroad,flow/eco_start.tcl,eco_start)
+
+# The patch and the spare cells are made inside incremental routing, in
+# one session.
+$(BUILD_DIR)/eco_change.sha256: $(BUILD_DIR)/7_start.odb FORCE
+	$(call digest,$< flow/eco_change.tcl flow/eco_patch.tcl flow/eco_spares.tcl flow/scan.tcl $(SETTINGS) constraints/umon_func.sdc)
+
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/eco_change.sha256
+	$(call run_openroad,flow/eco_change.tcl,eco_change)
+	@grep -h "^eco patch\|^eco spares\|^eco: chain\|^eco change" $(LOGS)/eco_change.log
+
+# One timing round a mode on the routed change, each on the previous
+# round's database and extraction
+$(BUILD_DIR)/eco_timing.sha256: $(BUILD_DIR)/7_route.odb FORCE
+	$(call digest,$< flow/eco_timing.tcl $(SETTINGS) $(SDC_FILES))
+
+$(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/eco_timing.sha256
+	$(call run_openroad,flow/eco_timing.tcl,eco_timing_func,ECO_MODE=func ECO_INPUT=$(BUILD_DIR)/7_route ECO_OUTPUT=$(BUILD_DIR)/7_eco_func)
+	$(call run_openroad,flow/eco_timing.tcl,eco_timing_shift,ECO_MODE=shift ECO_INPUT=$(BUILD_DIR)/7_eco_func ECO_OUTPUT=$(BUILD_DIR)/7_eco_shift)
+	$(call run_openroad,flow/eco_timing.tcl,eco_timing_capture,ECO_MODE=capture ECO_INPUT=$(BUILD_DIR)/7_eco_shift ECO_OUTPUT=$(BUILD_DIR)/7_eco_capture)
+	$(call run_openroad,flow/eco_timing.tcl,eco_timing_bist,ECO_MODE=bist ECO_INPUT=$(BUILD_DIR)/7_eco_capture ECO_OUTPUT=$(BUILD_DIR)/7_eco)
+	@grep -h "^eco timing" $(foreach mode,$(ECO_MODES),$(LOGS)/eco_timing_$(mode).log)
+
+$(BUILD_DIR)/eco_final.sha256: $(BUILD_DIR)/7_eco.odb FORCE
+	$(call digest,$< flow/eco_final.tcl $(SETTINGS) $(SDC_FILES))
+
+$(BUILD_DIR)/7_final.odb: $(BUILD_DIR)/eco_final.sha256
+	$(call run_openroad,flow/eco_final.tcl,eco_final)
+
+# The base rebuild against the release 1.0 layout checksums, with the
+# extraction date fixed as the hand-off set writes it
+base-match: $(BUILD_DIR)/6_final.gds
+	@test -s base/manifest.txt || { echo "base/manifest.txt not found" >&2; exit 1; }
+	@sed '1,10s/^\*DATE ".*"$$/*DATE "not recorded"/' $(BUILD_DIR)/6_final.spef > $(BUILD_DIR)/6_final.handoff.spef
+	@status=0; for pair in umon.gds:6_final.gds umon.v:6_final.v umon.spef:6_final.handoff.spef; do \
+	  file=$${pair%%:*}; built=$$(sha256sum $(BUILD_DIR)/$${pair#*:} 2>/dev/null | cut -d' ' -f1); \
+	  committed=$$(awk -v f=$$file '$$3 == f {print $$1}' base/manifest.txt); \
+	  if [ -n "$$committed" ] && [ "$$committed" = "$$built" ]; then echo "BASE MATCH $$file $$built"; \
+	  else echo "BASE DIFFER $$file release 1.0 $${committed:-none}, built $${built:-none}"; status=1; fi; \
+	done; exit $$status
+
+# ------------------------------------------------------------------------------
 # GDS
 # ------------------------------------------------------------------------------
 
@@ -158,23 +236,25 @@ $(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 # def2stream stamps the time of writing into the library and every structure,
 # so the merged stream is written once more with those dates zeroed. The
 # same layout then always gives the same bytes.
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt scripts/handoff_gds.py
-	@echo "klayout def2stream -> $(LOGS)/gds.log"
+# The base layout's GDS is 6_final.gds (log gds.log), the changed layout's
+# 7_final.gds (log gds_7.log).
+$(BUILD_DIR)/%_final.gds: $(BUILD_DIR)/%_final.odb $(BUILD_DIR)/klayout.lyt scripts/handoff_gds.py
+	@echo "klayout def2stream -> $(LOGS)/$(if $(filter 6,$*),gds,gds_$*).log"
 	@GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) \
-	  -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
-	  -rd out_file=$(BUILD_DIR)/6_final.dated.gds -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
-	@$(KLAYOUT) -zz -rd in_file=$(BUILD_DIR)/6_final.dated.gds -rd out_file=$(BUILD_DIR)/6_final.partial.gds \
-	  -r scripts/handoff_gds.py >> $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
-	@rm $(BUILD_DIR)/6_final.dated.gds
-	@mv $(BUILD_DIR)/6_final.partial.gds $@
+	  -rd in_def=$(BUILD_DIR)/$*_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$(BUILD_DIR)/$*_final.dated.gds -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/$(if $(filter 6,$*),gds,gds_$*).log 2>&1 || { tail -20 $(LOGS)/$(if $(filter 6,$*),gds,gds_$*).log; exit 1; }
+	@$(KLAYOUT) -zz -rd in_file=$(BUILD_DIR)/$*_final.dated.gds -rd out_file=$(BUILD_DIR)/$*_final.partial.gds \
+	  -r scripts/handoff_gds.py >> $(LOGS)/$(if $(filter 6,$*),gds,gds_$*).log 2>&1 || { tail -20 $(LOGS)/$(if $(filter 6,$*),gds,gds_$*).log; exit 1; }
+	@rm $(BUILD_DIR)/$*_final.dated.gds
+	@mv $(BUILD_DIR)/$*_final.partial.gds $@
 	@ls -l $@
 
 # ------------------------------------------------------------------------------
 # Targets outside sign-off
 # ------------------------------------------------------------------------------
 
-TARGETS_DB ?= $(BUILD_DIR)/6_final.odb
+TARGETS_DB ?= $(BUILD_DIR)/7_final.odb
 
 targets: $(TARGETS_DB)
 	@TARGETS_DB=$(TARGETS_DB) $(OPENROAD) -no_init -exit scripts/targets.tcl \
@@ -199,7 +279,7 @@ targets-bad: $(BUILD_DIR)/4_place.odb
 # and the manifest into handoff/ for committing.
 HANDOFF_DIR   := $(BUILD_DIR)/handoff
 HANDOFF_RUN   ?=
-HANDOFF_FILES := umon.lef umon_pins.csv umon_scan.stil manifest.txt \
+HANDOFF_FILES := umon.lef umon_pins.csv umon_scan.stil umon_spares.csv manifest.txt \
                  $(foreach mode,func shift capture bist,umon_$(mode).sdc) \
                  $(foreach view,func_ss func_tt func_ff shift_ss shift_ff capture_ss capture_ff,umon_$(view)_early.lib umon_$(view)_late.lib)
 
@@ -253,7 +333,9 @@ SIGNOFF_ARGS ?=
 
 signoff:
 	rm -rf $(BUILD_DIR)
-	$(MAKE) gds handoff
+	$(MAKE) gds
+	$(MAKE) base-match
+	$(MAKE) eco-gds eco-synth handoff
 	@status=0; \
 	  signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
 	  $(MAKE) -k targets flow-ci own-checks views-check handoff-match || status=1; \
@@ -272,17 +354,34 @@ handoff-match:
 
 # The project's own simulations: scan shift through every chain of the final
 # netlist, and the four-state check of the RTL and the synthesised netlist.
-own-checks: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/1_synth.odb
-	scripts/scan_shift.sh --db $(BUILD_DIR)/6_final.odb
+# The scan checks read the chain report of the change, and capture is
+# compared with the synthesis of the release 1.1 RTL.
+SCAN_FINAL := --db $(BUILD_DIR)/7_final.odb --reference $(ECO_DIR)/1_synth.v --report $(BUILD_DIR)/reports/eco_scan_chains.rpt
+
+own-checks: $(BUILD_DIR)/7_final.odb $(ECO_DIR)/1_synth.v
+	scripts/scan_shift.sh $(SCAN_FINAL)
 	scripts/xcheck.sh rtl
-	scripts/xcheck.sh netlist --netlist $(BUILD_DIR)/1_synth.v
+	scripts/xcheck.sh netlist --netlist $(ECO_DIR)/1_synth.v
+	scripts/check_spares.sh --db $(BUILD_DIR)/7_final.odb --table handoff/umon_spares.csv --log $(LOGS)/check_spares.log
+	scripts/gatesim_mask.sh --netlist $(BUILD_DIR)/7_final.v --out build/checks/gatesim_mask
+	@CHECK_DB=$(BUILD_DIR)/7_final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(LOGS)/check_floorplan_final.log 2>&1 || { cat $(LOGS)/check_floorplan_final.log; exit 1; }
+	@tail -1 $(LOGS)/check_floorplan_final.log
 
 # Each own check on a deliberately bad input, which must fail.
-own-checks-bad: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/1_synth.odb
+own-checks-bad: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/7_final.odb $(ECO_DIR)/1_synth.v
 	! scripts/scan_shift.sh --db $(BUILD_DIR)/4_place.odb --cut 4:200
-	scripts/scan_shift.sh --db $(BUILD_DIR)/6_final.odb --break-capture u_rst_ctrl.reg_live_reg 2>&1 | tee /dev/stderr | grep "^SCAN CAPTURE FAIL: [1-9][0-9]* chains" >/dev/null
+	scripts/scan_shift.sh $(SCAN_FINAL) --break-capture u_rst_ctrl.reg_live_reg 2>&1 | tee /dev/stderr | grep "^SCAN CAPTURE FAIL: [1-9][0-9]* chains" >/dev/null
+	scripts/scan_shift.sh $(SCAN_FINAL) --out build/checks/scan_shift_off_chain --off-chain spare_99_dff1 2>&1 | tee /dev/stderr | grep "^FAIL [0-9]* flops in no chain" >/dev/null
 	! scripts/xcheck.sh rtl --break-reset
-	! scripts/xcheck.sh netlist --netlist $(BUILD_DIR)/1_synth.v --break-reset
+	! scripts/xcheck.sh netlist --netlist $(ECO_DIR)/1_synth.v --break-reset
+	! scripts/check_spares.sh --db $(BUILD_DIR)/7_final.odb --table handoff/umon_spares.csv --break group --log $(LOGS)/check_spares_group.log
+	grep -q "^FAIL spread" $(LOGS)/check_spares_group.log
+	! scripts/check_spares.sh --db $(BUILD_DIR)/7_final.odb --table handoff/umon_spares.csv --break output --log $(LOGS)/check_spares_output.log
+	! scripts/check_spares.sh --db $(BUILD_DIR)/7_final.odb --table handoff/umon_spares.csv --break clock --log $(LOGS)/check_spares_clock.log
+	! scripts/gatesim_mask.sh --netlist $(BUILD_DIR)/1_synth.v --out build/checks/gatesim_mask_base
+	@CHECK_DB=$(BUILD_DIR)/7_final.odb CHECK_OFF_CHAIN=u_rst_ctrl.extra_flop $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(LOGS)/check_floorplan_off_chain.log 2>&1; status=$$?; grep "is in no chain" $(LOGS)/check_floorplan_off_chain.log && [ $$status -ne 0 ]
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -24,8 +24,8 @@ foreach lef [concat [list $tech_lef] $stdcell_lefs $macro_lefs] { read_lef $lef 
 foreach lib $stdcell_libs { read_liberty [string map [list _SS_ _${corner}_] $lib] }
 foreach lib $macro_libs { read_liberty $lib }
 
-read_db $build_dir/6_final.odb
-read_spef $build_dir/6_final.spef
+read_db $build_dir/7_final.odb
+read_spef $build_dir/7_final.spef
 
 # ------------------------------------------------------------------------------
 # Constraints

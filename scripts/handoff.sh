@@ -44,8 +44,8 @@ for tool in openroad python3 sha256sum timeout git; do
   command -v "$tool" >/dev/null || fail "$tool not found"
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-for file in "$build"/6_final.odb "$build"/6_final.spef "$build"/6_final.v "$build"/6_final.gds \
-            "$build"/reports/scan_chains.rpt flow/umon_pins.csv; do
+for file in "$build"/7_final.odb "$build"/7_final.spef "$build"/7_final.v "$build"/7_final.gds \
+            "$build"/reports/eco_scan_chains.rpt "$build"/umon_spares.csv flow/umon_pins.csv; do
   [ -s "$file" ] || fail "$file not found"
 done
 for mode in $modes; do
@@ -143,11 +143,12 @@ grep -E "^(chain|wrote)" "$logs/handoff_scan.log"
 # Layout
 # ------------------------------------------------------------------------------
 
-cp "$build/6_final.gds"  "$out/umon.gds"
-cp "$build/6_final.v"    "$out/umon.v"
+cp "$build/umon_spares.csv" "$out/umon_spares.csv"
+cp "$build/7_final.gds"  "$out/umon.gds"
+cp "$build/7_final.v"    "$out/umon.v"
 # The extraction stamps its date in the header, which is written as a fixed
 # text so that a rebuild gives the same bytes.
-sed '1,10s/^\*DATE ".*"$/*DATE "not recorded"/' "$build/6_final.spef" > "$out/umon.spef"
+sed '1,10s/^\*DATE ".*"$/*DATE "not recorded"/' "$build/7_final.spef" > "$out/umon.spef"
 
 # ------------------------------------------------------------------------------
 # Manifest
@@ -163,10 +164,10 @@ tree=clean
   echo "run     ${run:-unnamed}"
   echo "commit  $commit"
   echo "tree    $tree"
-  echo "source  $build/6_final.odb"
+  echo "source  $build/7_final.odb"
   echo ""
   echo "# sha256                                                            bytes  file"
-  (cd "$out" && for file in umon.gds umon.v umon.spef umon.lef umon_pins.csv umon_scan.stil umon_*.sdc umon_*.lib; do
+  (cd "$out" && for file in umon.gds umon.v umon.spef umon.lef umon_pins.csv umon_scan.stil umon_spares.csv umon_*.sdc umon_*.lib; do
      printf '%s %12d  %s\n' "$(sha256sum "$file" | cut -d' ' -f1)" "$(stat -c %s "$file")" "$file"
    done)
 } > "$out/manifest.txt"

@@ -7,9 +7,9 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow scan.tcl]
 
 set output   $::env(HANDOFF_SCAN)
-set chain_report $build_dir/reports/scan_chains.rpt
+set chain_report $build_dir/reports/eco_scan_chains.rpt
 
-read_db $build_dir/6_final.odb
+read_db $build_dir/7_final.odb
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
@@ -113,21 +113,53 @@ while {[gets $handle line] >= 0} {
 close $handle
 if {$mismatches} { error "$mismatches chains differ from $chain_report" }
 
-# Flip-flops outside the chains must be the reset synchronizers alone.
+# Spare flops placed for metal-only changes, with every input on a spare
+# tie cell and every output open
+proc unconnected_spare {inst} {
+  if {![string match spare_* [$inst getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} { return 0 }
+      continue
+    }
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+    set drivers 0
+    foreach other [$net getITerms] {
+      set name [[$other getInst] getName]
+      if {![string match spare_* $name]} { return 0 }
+      if {[$other isOutputSignal]} {
+        if {![string match spare_*_tie $name]} { return 0 }
+        incr drivers
+      }
+    }
+    if {$drivers != 1} { return 0 }
+  }
+  return 1
+}
+
+# Flip-flops outside the chains must be the reset synchronizers or
+# unconnected spares.
 set chained [dict create]
 dict for {chain data} $chains {
   foreach cell [dict get $data cells] { dict set chained [lindex $cell 0] 1 }
 }
 set outside {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
   if {[dict exists $chained [$inst getName]]} continue
-  lappend outside [$inst getName]
-}
-foreach name $outside {
+  set name [$inst getName]
   set known 0
   foreach pattern $sync_patterns { if {[string match $pattern $name]} { set known 1 } }
-  if {!$known} { error "flip-flop $name is on no chain" }
+  if {$known} {
+    lappend outside $name
+  } elseif {[unconnected_spare $inst]} {
+    lappend spare_flops $name
+  } else {
+    error "flip-flop $name is on no chain"
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -254,6 +286,14 @@ puts $handle "}"
 puts $handle ""
 puts $handle "// Flip-flops on no chain (reset synchronizers, asynchronous set and clear):"
 foreach name [lsort $outside] { puts $handle "//   $name" }
+if {[llength $spare_flops]} {
+  puts $handle "//"
+  puts $handle "// Spare flip-flops on no chain. They are placed unconnected for later"
+  puts $handle "// metal-only changes, with D and CLK tied low and QN open, so they hold"
+  puts $handle "// no state that a pattern sets or observes:"
+  foreach name [lsort -dictionary $spare_flops] { puts $handle "//   $name" }
+}
 close $handle
 
-puts "wrote $output: [dict size $chains] chains, [dict size $chained] cells, [llength $outside] flip-flops outside"
+puts "wrote $output: [dict size $chains] chains, [dict size $chained] cells, [llength $outside] flip-flops outside,\
+ [llength $spare_flops] spare flip-flops outside"

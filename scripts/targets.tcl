@@ -4,7 +4,7 @@
 # ==============================================================================
 
 # Run on a database, by default the final one:
-#   TARGETS_DB=build/umon/6_final.odb openroad -no_init -exit scripts/targets.tcl
+#   TARGETS_DB=build/umon/7_final.odb openroad -no_init -exit scripts/targets.tcl
 # TARGETS_SKEW_PS and TARGETS_MACRO_SLACK_PS override those two limits.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
@@ -32,7 +32,7 @@ proc limit {variable default} {
 # Design
 # ------------------------------------------------------------------------------
 
-set database [limit TARGETS_DB $build_dir/6_final.odb]
+set database [limit TARGETS_DB $build_dir/7_final.odb]
 load_libraries
 read_db $database
 set block [ord::get_db_block]
@@ -80,6 +80,8 @@ set slvt 0
 set cell_area 0.0
 set macro_area 0.0
 set hold_area 0.0
+set spares 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name   [$master getName]
@@ -89,14 +91,25 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+
+  # Spare cells are counted apart from the logic
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
   incr cells
   set cell_area [expr {$cell_area + $area}]
   if {[string match *_SL $name]} { incr slvt }
   if {[string match hold* [$inst getName]]} { set hold_area [expr {$hold_area + $area}] }
 }
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
-set final_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-puts [format "INFO final utilization                          %10.1f %%" $final_utilization]
+set final_utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]
+puts [format "INFO logic cells                               %10d" $cells]
+puts [format "INFO logic cell area                           %10.1f um2" $cell_area]
+puts [format "INFO spare cells                               %10d" $spares]
+puts [format "INFO spare cell area                           %10.1f um2" $spare_area]
+puts [format "INFO final utilization, spares included        %10.1f %%" $final_utilization]
 
 # ------------------------------------------------------------------------------
 # Clock tree

@@ -9,10 +9,12 @@ patience = 3
 [vars]
 build = "build/umon"
 
+# Release 1.1 is a change on the base layout, so sign-off reads the changed
+# layout and compares it with a synthesis of the release 1.1 RTL.
 [files]
-synth = "$build/1_synth.v"
-odb   = "$build/6_final.odb"
-gds   = "$build/6_final.gds"
+synth = "$build/eco/1_synth.v"
+odb   = "$build/7_final.odb"
+gds   = "$build/7_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -34,15 +36,14 @@ name = "capture"
 sdc  = ["constraints/umon_capture.sdc"]
 
 # ----------------------------------------------------------------------------
-# Frozen outline and pins
+# Frozen base layout
 # ----------------------------------------------------------------------------
-# The start holds the die, the rows and the pins of the frozen floorplan,
-# written by scripts/pin_table.tcl with the pin table that the floorplan
-# places from.
+# The start is the base layout's final database with only its fill taken
+# out, written by flow/eco_start.tcl. No start cell may move or disappear.
 [frozen]
-start  = "signoff/umon_start.def"
-keep   = ["pins", "pin_order", "outline"]
-reason = "the outline and the pins are frozen, so the chip floorplan can rely on them"
+start  = "$build/7_start.odb"
+keep   = ["placement", "pins", "pin_order", "outline"]
+reason = "release 1.1 is an ECO on the release 1.0 layout: every placed cell stays where it is, and the outline and pins stay frozen for the chip floorplan"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -81,6 +82,10 @@ built     = "$build/handoff/umon_pins.csv"
 [[rebuilt]]
 committed = "handoff/umon_scan.stil"
 built     = "$build/handoff/umon_scan.stil"
+
+[[rebuilt]]
+committed = "handoff/umon_spares.csv"
+built     = "$build/handoff/umon_spares.csv"
 
 [[rebuilt]]
 committed = "handoff/umon_func.sdc"
