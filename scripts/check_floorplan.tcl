@@ -48,6 +48,23 @@ if {[info exists ::env(CHECK_FLIP_MACRO)] && $::env(CHECK_FLIP_MACRO)} {
   }
 }
 
+# With CHECK_OFF_CHAIN=name, a plain flop of that name is added on the data
+# and clock nets of the first scan flop, outside every chain, which the scan
+# check below must catch.
+if {[info exists ::env(CHECK_OFF_CHAIN)] && $::env(CHECK_OFF_CHAIN) ne ""} {
+  set model ""
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} { set model $inst; break }
+  }
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_$primary_suffix] $::env(CHECK_OFF_CHAIN)]
+  [$flop findITerm D] connect [[$model findITerm D] getNet]
+  [$flop findITerm CLK] connect [[$model findITerm CLK] getNet]
+  $flop setLocation {*}[$model getLocation]
+  $flop setPlacementStatus PLACED
+  lappend cells $flop
+  puts "added $::env(CHECK_OFF_CHAIN) beside [$model getName] on no chain"
+}
+
 # ------------------------------------------------------------------------------
 # Flow settings
 # ------------------------------------------------------------------------------
@@ -329,6 +346,35 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 puts "chain lengths: $lengths"
 require {$shortest > 0 && ($longest - $shortest) <= 0.05 * $longest} "chain lengths $lengths differ by more than 5%"
 
+# Spare flops placed for metal-only changes, with every input on a spare
+# tie cell and every output open
+proc unconnected_spare {inst} {
+  if {![string match spare_* [$inst getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} { return 0 }
+      continue
+    }
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+    set drivers 0
+    foreach other [$net getITerms] {
+      set name [[$other getInst] getName]
+      if {![string match spare_* $name]} { return 0 }
+      if {[$other isOutputSignal]} {
+        if {![string match spare_*_tie $name]} { return 0 }
+        incr drivers
+      }
+    }
+    if {$drivers != 1} { return 0 }
+  }
+  return 1
+}
+
+# Reset synchronizers and unconnected spare flops are the two exceptions
+# to full scan.
+set spare_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {![regexp {^(DFF|SDF|ASYNC)} $master]} continue
@@ -337,10 +383,14 @@ foreach inst $cells {
   foreach pattern $sync_patterns { if {[string match $pattern $name]} { set sync 1 } }
   if {$sync} {
     require {![dict exists $in_chain $name]} "synchronizer flop $name is in a chain"
+  } elseif {![dict exists $in_chain $name] && [unconnected_spare $inst]} {
+    incr spare_flops
   } else {
     require {[dict exists $in_chain $name]} "flop $name ($master) is in no chain"
   }
 }
+
+puts "unconnected spare flops on no chain: $spare_flops"
 
 # ------------------------------------------------------------------------------
 # Verdict

@@ -71,6 +71,17 @@ def write_design(source, target, indices):
             writer.write(line)
 
 
+# Spare flip-flops are on no chain and hold no state the test compares.
+def spare_flops(path):
+    count = 0
+    with open(path) as handle:
+        for line in handle:
+            match = HEADER.match(line)
+            if match and SEQUENTIAL.match(match.group(2)) and match.group(3).startswith("spare_"):
+                count += 1
+    return count
+
+
 # ------------------------------------------------------------------------------
 # Reference
 # ------------------------------------------------------------------------------
@@ -81,6 +92,7 @@ def write_reference(source, target, flops, indices):
     index_of = {row[4]: index for index, row in enumerate(flops)}
     found = set()
     modules = 0
+    spares = 0
     with open(source) as reader, open(target, "w") as writer:
         for line in reader:
             if line.startswith("module umon("):
@@ -94,6 +106,11 @@ def write_reference(source, target, flops, indices):
                 base = re.sub(r"_ASAP7_75t_(L|SL|R)$", "", cell)
                 if cell in MACROS:
                     line = wrap_macro(match, 1, indices)
+                elif base.startswith("DFFHQN") and name.startswith("spare_") and name not in index_of:
+                    # Spare flops are checked as unconnected by the trace,
+                    # whose pass this step needs, so they keep a plain model.
+                    line = f"{indent}{base}_delayed {name} ({rest}"
+                    spares += 1
                 elif base.startswith("DFFHQN"):
                     if name not in index_of:
                         raise CaptureError(f"reference flop {name} is in no chain")
@@ -111,7 +128,7 @@ def write_reference(source, target, flops, indices):
     missing = [name for name in index_of if name not in found]
     if missing:
         raise CaptureError(f"{len(missing)} chained flops are not in the reference, e.g. {missing[0]}")
-    return len(found)
+    return len(found), spares
 
 
 # ------------------------------------------------------------------------------
@@ -133,7 +150,7 @@ def main():
         raise CaptureError("the netlists do not have the same macros")
 
     write_design(arguments.design, f"{arguments.out}/capture_design.v", indices)
-    replaced = write_reference(arguments.reference, f"{arguments.out}/capture_reference.v", flops, indices)
+    replaced, reference_spares = write_reference(arguments.reference, f"{arguments.out}/capture_reference.v", flops, indices)
 
     # One row a chained flop, in the order of the testbench's state arrays
     with open(f"{arguments.out}/capture_map.txt", "w") as handle:
@@ -143,6 +160,9 @@ def main():
 
     print(f"capture: {replaced} reference flops mapped, "
           + ", ".join(f"{len(names)} {cell}" for cell, names in indices.items()))
+    design_spares = spare_flops(arguments.design)
+    print(f"capture: {design_spares} spare flops in the design and {reference_spares} in the reference"
+          " left out of capture as unconnected spares")
     return 0
 
 

@@ -5,6 +5,7 @@
 # ==============================================================================
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -12,6 +13,10 @@ CHAINS = 8
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN", "rd_out", "rdata_out"}
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\((.*?)\);\s*$", re.S)
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[\w$]+(?:\[\d+\])?)\s*=\s*(\\\S+|[\w$]+(?:\[\d+\])?)\s*;\s*$")
+
+
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC)")
+SETTINGS = "flow/settings.tcl"
 
 
 class NetlistError(Exception):
@@ -186,6 +191,37 @@ def trace_chain(chain, instances, drivers, aliases):
 
 
 # ------------------------------------------------------------------------------
+# Flip-flops on no chain
+# ------------------------------------------------------------------------------
+
+def sync_patterns(path):
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^set\s+sync_patterns\s+\{(.*)\}\s*$", line)
+            if match and match.group(1).split():
+                return match.group(1).split()
+    raise NetlistError(f"{path}: no sync_patterns")
+
+
+def unconnected_spare(name, instances, drivers):
+    """A spare_* cell whose inputs all hang on spare tie cells and whose
+    outputs are open, so a metal-only change can use it later."""
+    if not name.startswith("spare_"):
+        return False
+    for pin, nets in instances[name][1].items():
+        if pin in OUTPUT_PINS:
+            if nets:
+                return False
+            continue
+        if len(nets) != 1 or nets[0] not in drivers:
+            return False
+        tie, tie_pin = drivers[nets[0]]
+        if not (re.match(r"^spare_\d+_tie$", tie) and instances[tie][0].startswith("TIELO") and tie_pin == "L"):
+            return False
+    return True
+
+
+# ------------------------------------------------------------------------------
 # Report of the flow
 # ------------------------------------------------------------------------------
 
@@ -266,9 +302,17 @@ def main():
         print(f"{chain:<6} {expected['length']:>7} {len(flops):>7} {core:>6} {reg:>6} {lockups:>8} {inverted:>9}  "
               f"{'FAIL' if problems else 'PASS'}")
 
-    unchained = scan_flops - chained
+    # The reset synchronizers and the unconnected spare flip-flops are the
+    # two exceptions to full scan. Every other flop must be on a chain.
+    patterns = sync_patterns(SETTINGS)
+    flops = {name for name, (cell, _pins) in instances.items() if SEQUENTIAL.match(cell)}
+    synchronizers = sorted(name for name in flops - chained
+                           if any(fnmatch.fnmatchcase(name.lstrip("\\"), pattern) for pattern in patterns))
+    spares = sorted(name for name in flops - chained if unconnected_spare(name, instances, drivers))
+    unchained = flops - chained - set(synchronizers) - set(spares)
+    print(f"on no chain: {len(synchronizers)} reset synchronizer flops, {len(spares)} unconnected spare flops")
     if unchained and len(chained) == sum(row["length"] for row in report.values()):
-        failures.append(f"{len(unchained)} scan flops in no chain, e.g. {sorted(unchained)[0]}")
+        failures.append(f"{len(unchained)} flops in no chain, e.g. {sorted(unchained)[0]}")
 
     # The simulation takes the flow's lengths, so it checks the report
     # independently of this trace.

@@ -12,13 +12,14 @@ report=build/umon/reports/scan_chains.rpt
 reference=""
 cut=""
 break_capture=""
+off_chain=""
 seed=1
 patterns=2
 out=""
 
 usage() {
   echo "usage: $0 [--db ODB] [--report SCAN_REPORT] [--reference SYNTH_NETLIST] [--seed N] [--patterns N]" >&2
-  echo "       [--cut CHAIN:POSITION] [--break-capture INSTANCE] [--out DIR]" >&2
+  echo "       [--cut CHAIN:POSITION] [--break-capture INSTANCE] [--off-chain NAME] [--out DIR]" >&2
   exit 2
 }
 
@@ -31,6 +32,7 @@ while [ $# -gt 0 ]; do
     --patterns)      patterns=${2:?}; shift 2 ;;
     --cut)           cut=${2:?}; shift 2 ;;
     --break-capture) break_capture=${2:?}; shift 2 ;;
+    --off-chain)     off_chain=${2:?}; shift 2 ;;
     --out)           out=${2:?}; shift 2 ;;
     *)               usage ;;
   esac
@@ -40,7 +42,7 @@ if [ -z "$reference" ]; then
   reference=$(dirname "$database")/1_synth.v
 fi
 if [ -z "$out" ]; then
-  out=build/checks/scan_shift${cut:+_cut}${break_capture:+_break}
+  out=build/checks/scan_shift${cut:+_cut}${break_capture:+_break}${off_chain:+_off_chain}
 fi
 
 fail() {
@@ -76,10 +78,10 @@ rm -f "$out"/*.log "$out"/*.v "$out"/*.vvp "$out"/*.txt "$out"/plusargs
 # ------------------------------------------------------------------------------
 
 echo "netlist of $database -> $out/umon_scan.v"
-SCAN_DB=$database SCAN_NETLIST=$out/umon_scan.v SCAN_CUT=$cut SCAN_BREAK=$break_capture \
+SCAN_DB=$database SCAN_NETLIST=$out/umon_scan.v SCAN_CUT=$cut SCAN_BREAK=$break_capture SCAN_OFF_CHAIN=$off_chain \
   timeout 600 openroad -no_init -exit scripts/scan_shift.tcl > "$out/netlist.log" 2>&1 \
   || { tail -20 "$out/netlist.log"; fail "openroad could not write the netlist"; }
-grep -E "^(cut|break):" "$out/netlist.log" || true
+grep -E "^(cut|break|off chain):" "$out/netlist.log" || true
 [ -s "$out/umon_scan.v" ] || fail "empty netlist"
 
 # The kit ships RVT models only, and the three flavours share their

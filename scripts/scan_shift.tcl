@@ -86,6 +86,27 @@ if {[info exists ::env(SCAN_BREAK)] && $::env(SCAN_BREAK) ne ""} {
 }
 
 # ------------------------------------------------------------------------------
+# Deliberate flop on no chain
+# ------------------------------------------------------------------------------
+
+# SCAN_OFF_CHAIN=name adds a plain flop of that name on the data and clock
+# nets of the first scan flop and on no chain, so the check can be seen to
+# fail on a functional flop outside the chains. A spare_* name must fail
+# as well, since the flop is not an unconnected spare.
+if {[info exists ::env(SCAN_OFF_CHAIN)] && $::env(SCAN_OFF_CHAIN) ne ""} {
+  set model ""
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} { set model $inst; break }
+  }
+  if {$model eq ""} { error "no scan flop to copy" }
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L] $::env(SCAN_OFF_CHAIN)]
+  if {$flop eq "NULL"} { error "cannot add $::env(SCAN_OFF_CHAIN)" }
+  [$flop findITerm D] connect [[$model findITerm D] getNet]
+  [$flop findITerm CLK] connect [[$model findITerm CLK] getNet]
+  puts "off chain: $::env(SCAN_OFF_CHAIN) added beside [$model getName]"
+}
+
+# ------------------------------------------------------------------------------
 # Netlist
 # ------------------------------------------------------------------------------
 
