@@ -283,10 +283,10 @@ HANDOFF_FILES := umon.lef umon_pins.csv umon_scan.stil umon_spares.csv manifest.
                  $(foreach mode,func shift capture bist,umon_$(mode).sdc) \
                  $(foreach view,func_ss func_tt func_ff shift_ss shift_ff capture_ss capture_ff,umon_$(view)_early.lib umon_$(view)_late.lib)
 
-views: $(BUILD_DIR)/6_final.gds
+views: $(BUILD_DIR)/7_final.gds
 	scripts/handoff.sh --views
 
-handoff: $(BUILD_DIR)/6_final.gds
+handoff: $(BUILD_DIR)/7_final.gds
 	scripts/handoff.sh --run "$(HANDOFF_RUN)"
 
 handoff-update:
@@ -443,7 +443,7 @@ picture: $(BUILD_DIR)/4_place.odb
 	convert $(BUILD_DIR)/place_full.png -resize 800x -colors 32 PNG8:runs/$(DESIGN)_place.png
 	@ls -l runs/$(DESIGN)_place.png
 
-route-picture: $(BUILD_DIR)/6_final.odb
+route-picture: $(BUILD_DIR)/7_final.odb
 	@QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE=$(BUILD_DIR)/route_full.png PICTURE_ROUTED=1 \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(LOGS)/route_picture.log 2>&1 || { tail -20 $(LOGS)/route_picture.log; exit 1; }
 	convert $(BUILD_DIR)/route_full.png -resize 800x -colors 64 PNG8:runs/$(DESIGN)_route.png

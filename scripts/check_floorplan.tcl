@@ -91,7 +91,8 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     if {[$master getName] eq $tag_master} { lappend tag_macros $inst } else { lappend bank_macros $inst }
-  } else {
+  } elseif {[$master getType] ne "CORE_SPACER"} {
+    # Fill is left out, so a final database reads as a placed one
     set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
   }
