@@ -129,7 +129,42 @@ L6     Each Liberty view gave one clock-to-output arc  High      An early and a 
        views stated no derates                                   input, all with the block's derates. The top
                                                                  reads them with ``read_liberty -min`` and
                                                                  ``-max`` and sets no derate on the block
-L7     The layout has no spare cells, so no            Medium    Not in release 1.0.1, whose layout is release   none yet
-       functional change after release can be made               1.0's byte for byte. A later base carries
-       in metal alone                                            spare cells
+L7     The layout has no spare cells, so no            Medium    Release 1.1 places 28 groups of spare cells     own spare check on the release 1.1
+       functional change after release can be made               in the same ECO, within 40 um of every point    layout (e01), seen failing on a removed
+       in metal alone                                            of the standard-cell area                       group, a driven output and a clocked
+                                                                                                                 spare flip-flop
+=====  ==============================================  ========  ==============================================  ==========================================
+
+4 Release 1.1 plan review
+=========================
+
+The plan of release 1.1 (firmware-pinned way masks, made as an ECO on the
+r15 layout with spare cells) was read against the specification and the
+released design before any RTL was written. The findings are listed below,
+and each fix is in release 1.1.
+
+=====  ==============================================  ========  ==============================================  ==========================================
+ID     Failing case                                    Severity  Fix                                             Test or run
+=====  ==============================================  ========  ==============================================  ==========================================
+E1     The plan kept MASK_HOLD through a core reset,   High      Both resets clear MASK_HOLD, and the masks      bench test mask_reset: core reset and
+       which resets both domains, and a memory test              return to all ones at a core reset. A test      memory tests (0x1, 0x3, pin) with the
+       started by writing 0x1 to CTRL also clears                start that keeps the hold writes 0x3            hold set, masks and CTRL checked after;
+       the hold                                                                                                  gate-level run on the final netlist
+E2     MASK writes that arrive in the 64-cycle         High      MASK writes are performed whenever the slave    bench test mask_reset: CTRL and MASK
+       initialization sweep after a core reset were              takes them, the sweep included, because the     writes on the first edges the slave
+       dropped with an OKAY response                             mask registers take no part in the sweep        allows after each reset, mask checked
+                                                                                                                 at the pins
+E3     The frozen start was a routed database          High      The ECO reads the rebuilt final database of     ``[frozen]`` with placement, pins, pin
+       without fill, which the release flow never                r15, removes only the fill and writes that as   order and outline in s09 and s10:
+       writes                                                    the start. Fill is placed again after the new   cells_moved 0, cells_removed 0
+                                                                 cells
+E4     Base and change shared one set of files, so     High      ``rtl/`` holds release 1.1. The changed files   ``make base-match`` in b06, from a clean
+       no clean checkout could rebuild r15 or compare            of release 1.0 are kept under ``base/rtl``      checkout: GDS, netlist and SPEF equal
+       it with release 1.0                                       with the sha256 of every release 1.0 source     the release 1.0 checksums
+                                                                 and the release 1.0 layout checksums, and the
+                                                                 flow of release 1.0 is unchanged
+E5     Spare flip-flops broke the scan checks and the  Medium    Spare flip-flops are the second stated          own scan shift, capture and floorplan
+       scan description, which stopped on any                    exception to full scan, beside the reset        checks and the scan description pass on
+       flip-flop outside the chains                              synchronizers, in the specification, every      the release 1.1 layout and fail on a
+                                                                 scan check and the scan description             functional flip-flop left off a chain
 =====  ==============================================  ========  ==============================================  ==========================================

@@ -12,10 +12,12 @@ Bussum-UMON integration notes
 
 Bussum-UMON is delivered as one flat hard macro, ``umon``, with a die of
 313.20 x 211.68 um. The chip carries four instances, one for each core
-cluster. This note describes release 1.0.1: the layout of run r15, built
-by the flow of commit ``e3a71ac`` as in release 1.0, with early and late
-timing views. Every figure names the run that produced it. Sign-off runs
-s06 and, for release 1.0.1, s08 were made on the r15 layout.
+cluster. This note describes release 1.1: the layout of run e01, which is
+the release 1.0 layout (run r15) with the firmware-pinned way masks added
+as an ECO and spare cells placed for later metal-only fixes. The outline,
+the pins and every cell of r15 are where they were. Every figure names the
+run that produced it. Sign-off runs s06 and s08 were made on the r15
+layout, s09 and s10 on e01. Section 1.5 lists what changed for the chip.
 
 1.1 Views
 ---------
@@ -24,31 +26,32 @@ The committed folder ``handoff/`` holds the views that a chip top reads.
 ``make handoff`` generates every file in it from the final layout, and each
 file says so in its header. The files are listed below.
 
-=========================  ==================================================
-File                       Contents
-=========================  ==================================================
-``umon.lef``               Abstract. Signal pins in the frozen order of the
-                           pin table, VDD and VSS on their M8 and M9 straps,
-                           M1 to M7 obstructed over the whole block
-``umon_func_ss_*.lib``,    Functional mode at SS, TT and FF, an early and a
-``umon_func_tt_*.lib``,    late view each. The memory test runs in
-``umon_func_ff_*.lib``     functional mode and uses these views
-``umon_shift_ss_*.lib``,   Scan shift at SS and FF, early and late
+===========================  ==================================================
+File                         Contents
+===========================  ==================================================
+``umon.lef``                 Abstract. Signal pins in the frozen order of the
+                             pin table, VDD and VSS on their M8 and M9 straps,
+                             M1 to M7 obstructed over the whole block
+``umon_func_ss_*.lib``,      Functional mode at SS, TT and FF, an early and a
+``umon_func_tt_*.lib``,      late view each. The memory test runs in
+``umon_func_ff_*.lib``       functional mode and uses these views
+``umon_shift_ss_*.lib``,     Scan shift at SS and FF, early and late
 ``umon_shift_ff_*.lib``
-``umon_capture_ss_*.lib``, Scan capture at SS and FF, early and late
+``umon_capture_ss_*.lib``,   Scan capture at SS and FF, early and late
 ``umon_capture_ff_*.lib``
-``umon_func.sdc``,         One file for each mode. Each stands alone, sources
-``umon_shift.sdc``,        nothing and holds at every corner. Port budgets
-``umon_capture.sdc``,      count from the mean clock arrival at the port
-``umon_bist.sdc``          registers, named literally with ``-reference_pin``
-``umon_scan.stil``         Scan description for ATPG: chains, cell polarity,
-                           shift, capture and setup procedures
-``umon_pins.csv``          Pin table: edge, layer, order, centre and size of
-                           every signal pin
-``manifest.txt``           Run, commit and tree state of the set, and the
-                           SHA-256 and size in bytes of every file of the
-                           set, the three layout files included
-=========================  ==================================================
+``umon_func.sdc``,           One file for each mode. Each stands alone, sources
+``umon_shift.sdc``,          nothing and holds at every corner. Port budgets
+``umon_capture.sdc``,        count from the mean clock arrival at the port
+``umon_bist.sdc``            registers, named literally with ``-reference_pin``
+``umon_scan.stil``           Scan description for ATPG: chains, cell polarity,
+                             shift, capture and setup procedures
+``umon_pins.csv``            Pin table: edge, layer, order, centre and size of
+                             every signal pin
+``umon_spares.csv``          Spare cells: name, cell, group and place of each
+``manifest.txt``             Run, commit and tree state of the set, and the
+                             SHA-256 and size in bytes of every file of the
+                             set, the three layout files included
+===========================  ==================================================
 
 The Liberty corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
 (0.77 V, 0 C). Each view is written in a session with its corner alone
@@ -130,6 +133,38 @@ folder in the same mode and corner, with the block's derates. A view may be
 pessimistic by any amount and optimistic by at most 2 ps or 1%, whichever
 is larger. It prints a table a view, with the flat and the view figures and
 a verdict for each port.
+
+1.5 Changes in release 1.1
+--------------------------
+
+The changes that a chip team sees are listed below.
+
+=========================  ==================================================
+Item                       Change
+=========================  ==================================================
+Register map               CTRL bit 1 is ``MASK_HOLD``, and ``MASK[c]`` is
+                           writable while it is set (*Bussum-UMON ports and
+                           registers*, sections 1.1, 4.3 and 4.8). A memory
+                           test started with the hold kept writes 0x3 to
+                           CTRL. Firmware that pins the masks sets the hold
+                           again after every reset
+Pins and outline           Unchanged. ``umon.lef`` and ``umon_pins.csv``
+                           equal release 1.0.1's byte for byte
+Liberty views              Rewritten from e01 by the method of section 1.2.
+                           The views check passes on both sides in all 7
+                           views, worst optimism 0.3 ps (e01)
+Constraints                The register clock's port budgets count from
+                           ``u_reg_rst_sync.u_first/CLK``, now the register
+                           nearest the mean register clock arrival, in place
+                           of ``u_regs.interval_limit[16]_reg/CLK``
+Scan description           The two new registers are on chains 4 and 5, which
+                           now hold 551 flip-flops each. The 140 spare
+                           flip-flops stay outside the chains, listed with
+                           the reset synchronizers
+Timing at the block pins   Setup +33.8 ps, hold +8.7 ps (s09), against
+                           +36.9 ps and +8.7 ps in release 1.0.1
+Power and IR drop          121.37 mW and 1.69% (s09), as before
+=========================  ==================================================
 
 2 Placement
 ===========

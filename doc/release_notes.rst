@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. release_notes.rst
-.. Releases 1.0 and 1.0.1 of the umon block
+.. Releases 1.0, 1.0.1 and 1.1 of the umon block
 .. ===========================================================================
 
 ==============================
@@ -164,3 +164,107 @@ check judges one load outside the block (10 fF) and ideal input edges, and
 does not judge the clock, reset, ``test_mode`` and ``scan_en`` pins. A
 chip top that reads one file for both analyses is optimistic on one side,
 so the pair must be read as the integration notes say.
+
+7 Release 1.1
+=============
+
+7.1 Changes
+-----------
+
+Release 1.1 adds firmware-pinned way masks, as an ECO on the release 1.0
+layout. The change record is *Bussum-UMON ports and registers*, section
+1.1, and the RTL freeze is lifted for this change alone. The base is r15,
+rebuilt from the release 1.0 sources and flow, and it must equal the
+release 1.0 checksums before the change is made. The changes are listed
+below.
+
+=============================  ==================================================
+Item                           Change
+=============================  ==================================================
+Registers                      CTRL bit 1 ``MASK_HOLD`` (read-write, cleared by
+                               both resets). ``MASK[c]`` writable while it is
+                               set, bits 14:0 by byte strobe, bit 15 kept at 1
+RTL                            ``umon_regs`` (``mask_hold``, CTRL read, the
+                               write registers handed to the core domain),
+                               ``umon_alloc`` (``hold_core``, the mask write
+                               path), wiring in ``umon``
+Bench                          Four directed tests (mask_hold, mask_write,
+                               mask_reset, mask_edges) in the ``axi`` run, the
+                               model, and the CTRL read of the ``axi`` test
+Base sources                   ``base/rtl`` (the three changed files of release
+                               1.0), ``base/rtl_1_0.sha256``,
+                               ``base/manifest.txt`` (the release 1.0 GDS,
+                               netlist and SPEF checksums)
+ECO stages                     ``flow/eco_start.tcl``, ``eco_patch.tcl``,
+                               ``eco_spares.tcl``, ``eco_change.tcl``,
+                               ``eco_timing.tcl``, ``eco_final.tcl``
+Spare cells                    28 groups, 476 cells (140 flip-flops), listed in
+                               ``handoff/umon_spares.csv``
+Sign-off configuration         Reads ``7_final`` and the synthesis of the 1.1
+                               RTL. ``[frozen]`` starts from the fill-free r15
+                               database and keeps placement, pins, pin order
+                               and outline. ``[[rebuilt]]`` adds the spare
+                               table, 22 committed views in all
+Own checks                     Spare check, gate-level mask run, spare
+                               flip-flops as the second scan exception, and
+                               the floorplan check on the final database
+Hand-off set                   Rewritten from e01. The LEF and the pin table
+                               are unchanged byte for byte
+=============================  ==================================================
+
+7.2 Runs
+--------
+
+The runs behind release 1.1 are listed below, each with its record in
+``runs/``.
+
+======  ======================================================================
+Run     What it gave
+======  ======================================================================
+e01     The change on the dev rebuild of r15: 368 cells and 476 spares,
+        targets 13 of 13, gate-level mask run 82 checks, views check on
+        both sides in all 7 views (worst optimism 0.3 ps)
+s09     SIGNOFF PASS, 31 checks: cells_moved 0, cells_removed 0,
+        cells_resized 0, setup +33.8 ps, hold +8.7 ps, 121.37 mW, IR
+        1.69%, recorded in ``runs/signoff.csv``
+s10     ``signoff run --release`` on the release files
+b06     ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
+        the release commit, base rebuild included
+======  ======================================================================
+
+7.3 Figures
+-----------
+
+The table gives release 1.1 against release 1.0.1, each figure from the
+command's run or the target script on the layout named.
+
+=====================================  ===================  ===================
+Figure                                 1.0.1 (r15, s08)     1.1 (e01, s09)
+=====================================  ===================  ===================
+Logic cells (the command's count)      48,977               49,470
+Spare cells                            0                    476 (78.0 um2)
+Utilization, cells and macros          53.9%                54.1%
+Setup slack, worst                     +36.9 ps             +33.8 ps
+Hold slack, worst                      +8.7 ps              +8.7 ps
+Setup slack into, out of the macros    69.9 ps, 105.2 ps    69.9 ps, 105.2 ps
+Core clock, latest sink                343.1 ps             344.0 ps
+Register clock, latest sink            409.2 ps             411.4 ps
+Core skew over all sinks               47.9 ps              48.3 ps
+Power, workload                        121.36 mW            121.37 mW
+Static IR drop, worst rail             1.69%                1.69%
+=====================================  ===================  ===================
+
+7.4 Checks not run or not judged
+--------------------------------
+
+The items of section 5 stand. In addition:
+
+- The gate-level mask run is zero-delay and sends no samples, so the hold
+  is seen against an all-ones allocation only.
+- No mutant of the command's default draw falls in the release 1.1 logic.
+- The spare stage's guard against moved start cells has not been seen
+  failing. The command's frozen check judges the same.
+- The hold repair of the base flow in shift and capture mode still leaves
+  the registers behind the clock gates untimed, since the base must equal
+  release 1.0. The ECO's timing rounds time them.
+

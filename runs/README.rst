@@ -66,6 +66,10 @@ b03     eco (final)   +34.0     0           +10.1      0         0      n/a     
 b04     sign-off      +36.9     0           +8.7       n/a       0      7,031             b04_release.rst
 s08     sign-off      +36.9     0           +8.7       n/a       0      7,031             s08_signoff.rst
 b05     sign-off      +36.9     0           +8.7       n/a       0      7,031             b05_release.rst
+e01     eco (final)   +33.7     0           +9.9       0         0      n/a               e01_eco.rst
+s09     sign-off      +33.8     0           +8.7       n/a       0      7,153             s09_signoff.rst
+s10     sign-off      +33.8     0           +8.7       n/a       0      7,153             s09_signoff.rst
+b06     sign-off      +33.8     0           +8.7       n/a       0      7,153             b06_release.rst
 ======  ============  ========  ==========  =========  ========  =====  ================  ===============
 
 The sign-off rows (s01 on the r08 layout, s02 on r10, s03 on r11, s04 on
@@ -79,7 +83,11 @@ byte, and s07 is the release run of the command on r15. Row b04 is the
 release rebuild, ``make signoff SIGNOFF_ARGS=--release`` from a clean
 checkout, finished by hand after its hand-off step was fixed. Row s08 is
 the release run of the command on the release 1.0.1 files, and b05 the
-release 1.0.1 rebuild from a clean checkout, in one piece. The flow rows' cell area from r13 on
+release 1.0.1 rebuild from a clean checkout, in one piece. Row e01 is the
+release 1.1 change on the rebuilt r15 (the flow's final report, macro
+margin not applied), s09 the command on it with the figures recorded, s10
+its release run, and b06 the release 1.1 rebuild from a clean checkout,
+base included. The flow rows' cell area from r13 on
 is the command's; r13 and r14 report no cell area at global route. The own
 checks are recorded in c01_own_checks.rst (r10, r11),
 c02_own_checks.rst (r14) and c03_own_checks.rst (r15). From r15 on the
