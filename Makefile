@@ -205,10 +205,13 @@ $(BUILD_DIR)/7_final.odb: $(BUILD_DIR)/eco_final.sha256
 
 # The base rebuild against the release 1.0 layout checksums, with the
 # extraction date fixed as the hand-off set writes it
-base-match: $(BUILD_DIR)/6_final.gds
+# BASE_STEM=7_final compares the changed layout instead, which must differ.
+BASE_STEM ?= 6_final
+
+base-match: $(BUILD_DIR)/$(BASE_STEM).gds
 	@test -s base/manifest.txt || { echo "base/manifest.txt not found" >&2; exit 1; }
-	@sed '1,10s/^\*DATE ".*"$$/*DATE "not recorded"/' $(BUILD_DIR)/6_final.spef > $(BUILD_DIR)/6_final.handoff.spef
-	@status=0; for pair in umon.gds:6_final.gds umon.v:6_final.v umon.spef:6_final.handoff.spef; do \
+	@sed '1,10s/^\*DATE ".*"$$/*DATE "not recorded"/' $(BUILD_DIR)/$(BASE_STEM).spef > $(BUILD_DIR)/$(BASE_STEM).handoff.spef
+	@status=0; for pair in umon.gds:$(BASE_STEM).gds umon.v:$(BASE_STEM).v umon.spef:$(BASE_STEM).handoff.spef; do \
 	  file=$${pair%%:*}; built=$$(sha256sum $(BUILD_DIR)/$${pair#*:} 2>/dev/null | cut -d' ' -f1); \
 	  committed=$$(awk -v f=$$file '$$3 == f {print $$1}' base/manifest.txt); \
 	  if [ -n "$$committed" ] && [ "$$committed" = "$$built" ]; then echo "BASE MATCH $$file $$built"; \
@@ -382,6 +385,8 @@ own-checks-bad: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/7_final.odb $(ECO_DIR)/1_s
 	! scripts/gatesim_mask.sh --netlist $(BUILD_DIR)/1_synth.v --out build/checks/gatesim_mask_base
 	@CHECK_DB=$(BUILD_DIR)/7_final.odb CHECK_OFF_CHAIN=u_rst_ctrl.extra_flop $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
 	  > $(LOGS)/check_floorplan_off_chain.log 2>&1; status=$$?; grep "is in no chain" $(LOGS)/check_floorplan_off_chain.log && [ $$status -ne 0 ]
+	! scripts/base_sources.sh $(RTL_FILES)
+	! $(MAKE) --no-print-directory base-match BASE_STEM=7_final
 
 # ------------------------------------------------------------------------------
 # Checks
