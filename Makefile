@@ -163,10 +163,10 @@ eco-synth: $(ECO_DIR)/1_synth.v
 # Synthesis of the release 1.1 RTL, which the equivalence check compares the
 # changed netlist with
 $(ECO_DIR)/synth.sha256: FORCE
+	@mkdir -p $(ECO_DIR)/logs
 	$(call digest,$(RTL_FILES) flow/synth.tcl $(SETTINGS))
 
 $(ECO_DIR)/1_synth.v: $(ECO_DIR)/synth.sha256
-	@mkdir -p $(ECO_DIR)/logs
 	@echo "yosys flow/synth.tcl (release 1.1) -> $(ECO_DIR)/logs/synth.log"
 	@BUILD_DIR=$(ECO_DIR) $(YOSYS) -c flow/synth.tcl > $(ECO_DIR)/logs/synth.log 2>&1 || { tail -40 $(ECO_DIR)/logs/synth.log; exit 1; }
 
