@@ -227,9 +227,14 @@ e01     The change on the dev rebuild of r15: 368 cells and 476 spares,
 s09     SIGNOFF PASS, 31 checks: cells_moved 0, cells_removed 0,
         cells_resized 0, setup +33.8 ps, hold +8.7 ps, 121.37 mW, IR
         1.69%, recorded in ``runs/signoff.csv``
-s10     ``signoff run --release`` on the release files
+s10     ``signoff run --release`` on the release files: SIGNOFF PASS, 32
+        checks, nothing open
 b06     ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
-        the release commit, base rebuild included
+        85956b4: the base equalled the release 1.0 checksums and the change
+        gave the GDS, netlist and SPEF of e01 byte for byte, then the run
+        stopped at the digest of the 1.1 synthesis, whose folder was missing
+b07     The same from a clean checkout of the release commit b91d2c0, which
+        fixes that step, in one piece
 ======  ======================================================================
 
 7.3 Figures

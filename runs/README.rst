@@ -69,7 +69,8 @@ b05     sign-off      +36.9     0           +8.7       n/a       0      7,031   
 e01     eco (final)   +33.7     0           +9.9       0         0      n/a               e01_eco.rst
 s09     sign-off      +33.8     0           +8.7       n/a       0      7,153             s09_signoff.rst
 s10     sign-off      +33.8     0           +8.7       n/a       0      7,153             s09_signoff.rst
-b06     sign-off      +33.8     0           +8.7       n/a       0      7,153             b06_release.rst
+b06     eco (final)   +33.7     0           +9.9       0         0      n/a               b06_release.rst
+b07     sign-off      +33.8     0           +8.7       n/a       0      7,153             b06_release.rst
 ======  ============  ========  ==========  =========  ========  =====  ================  ===============
 
 The sign-off rows (s01 on the r08 layout, s02 on r10, s03 on r11, s04 on
@@ -86,8 +87,9 @@ the release run of the command on the release 1.0.1 files, and b05 the
 release 1.0.1 rebuild from a clean checkout, in one piece. Row e01 is the
 release 1.1 change on the rebuilt r15 (the flow's final report, macro
 margin not applied), s09 the command on it with the figures recorded, s10
-its release run, and b06 the release 1.1 rebuild from a clean checkout,
-base included. The flow rows' cell area from r13 on
+its release run, b06 the first release 1.1 rebuild from a clean checkout,
+which reproduced the base and e01 byte for byte and stopped at the 1.1
+synthesis, and b07 the rebuild of the release commit in one piece. The flow rows' cell area from r13 on
 is the command's; r13 and r14 report no cell area at global route. The own
 checks are recorded in c01_own_checks.rst (r10, r11),
 c02_own_checks.rst (r14) and c03_own_checks.rst (r15). From r15 on the
