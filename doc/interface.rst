@@ -41,6 +41,36 @@ axi     Read of CTRL after a write of   0x0000_0000     0x0000_0002
 The new tests mask_hold, mask_write, mask_reset and mask_edges check every
 rule of this release. They run after axi in the same bench run.
 
+1.2 Changes in release 1.2
+--------------------------
+
+Release 1.2 reports ignored MASK writes and the layout revision. Firmware
+that pins the masks must be able to see that a MASK write was ignored
+because MASK_HOLD was 0, and every firmware must be able to tell one layout
+revision from the next. STATUS gains the sticky flag MASK_IGN and the
+read-only field REV, and CTRL gains IGN_CLR, which clears the flag. The
+ports, the other registers and every rule of release 1.1 are unchanged. The
+rules of this release are given in sections 3.1, 4.1, 4.2, 4.3, 4.6, 4.8,
+7.1 and 8.
+
+The change is made in metal alone on the release 1.1 layout. The RTL freeze
+is lifted for this change alone, with this record as its reason. Checks
+that asserted STATUS bits 15:4 as reserved no longer hold. The table below
+gives the new values.
+
+==================  ==============  ===================================
+Check               Release 1.1     Release 1.2
+==================  ==============  ===================================
+STATUS bits 15:4,   0x000           REV = 1 in bits 15:12, MASK_IGN in
+every read          (reserved)      bit 4, 0 in bits 11:5
+==================  ==============  ===================================
+
+The tests mask_hold, mask_write and mask_reset write masks with the hold
+clear, so their STATUS reads after those writes now expect MASK_IGN set.
+The new tests ignore_set, ignore_clear, ignore_bist and ignore_reset check
+every rule of this release. They run in the existing bench runs, after
+mask_edges, bist and core_reset.
+
 2 Ports
 =======
 
@@ -314,7 +344,7 @@ Reset                  Effect
                        read zero afterwards. The way masks return to all
                        ones and MASK_HOLD clears, so the allocator drives
                        the masks again until firmware sets the hold and
-                       writes them anew.
+                       writes them anew. MASK_IGN clears.
 ``core_rst_n`` high    The register clock starts first. The core logic leaves
                        reset eight core cycles after the internal reset
                        synchronizer releases, after the register block has
@@ -331,7 +361,7 @@ Reset                  Effect
                        register values (section 4) from then on. MASK_HOLD
                        clears with the other registers, so the masks keep
                        their values until the next allocation completes
-                       (section 6.2).
+                       (section 6.2). MASK_IGN clears as well.
 ``reg_rst_n`` high     The register block leaves reset at the third register
                        edge after the release. Its outputs rise no earlier.
 =====================  ======================================================
@@ -349,7 +379,9 @@ rises is accepted and completed normally.
 Registers are 32 bits wide and word aligned. The two low address bits and
 the byte strobes of reads are ignored. A write updates only the bytes whose
 strobes are set. Reads of unmapped addresses return zero, writes to them and
-to read-only registers are ignored, and every response is OKAY.
+to read-only registers are ignored, and every response is OKAY. Such writes
+leave STATUS.MASK_IGN unchanged. Only a MASK write that is ignored because
+MASK_HOLD is 0 sets it (section 4.8).
 
 The slave takes one write and one read at a time. ``axi_awready`` and
 ``axi_wready`` are high together when the slave is idle, and the write is
@@ -376,7 +408,9 @@ Address         Name        Access  Reset         Function
                                                   cycles
 0x008           CLASS_EN    RW      0x0000_FFFF   Classes that are counted
 0x00C           STATUS      RO      --            Region, busy flags,
-                                                  interval sequence count
+                                                  ignored MASK write,
+                                                  revision, interval
+                                                  sequence count
 0x010           BIST_STAT   RO      0x0000_0000   Memory test results
 0x100 + 4c      MASK[c]     RW      0x0000_FFFF   Way mask of class c,
                                                   c = 0 to 15, writable
@@ -401,11 +435,14 @@ Bit    Name          Function
                      MASK registers can be written and allocations leave
                      the masks unchanged (section 6.2). Reads the stored
                      value, reset 0.
-31:2   --            Reserved, read as 0.
+2      IGN_CLR       Writing 1 clears STATUS.MASK_IGN. Reads as 0.
+31:3   --            Reserved, read as 0.
 =====  ============  ========================================================
 
-A write with byte strobe 0 set writes both bits. The effect of each value
-is given below.
+A write with byte strobe 0 set writes all three bits at the register edge
+at which it is performed. A write without byte strobe 0 changes nothing,
+whatever its other strobes and its data. The effect of each value of bits
+2:0 is given below. Bits 31:3 of the written data are ignored.
 
 =====  ==================================================================
 Value  Effect
@@ -414,7 +451,15 @@ Value  Effect
 0x1    Requests a memory test and clears MASK_HOLD
 0x2    Sets MASK_HOLD
 0x3    Requests a memory test and sets MASK_HOLD
+0x4    Clears MASK_HOLD and MASK_IGN
+0x5    Requests a memory test, clears MASK_HOLD and clears MASK_IGN
+0x6    Sets MASK_HOLD and clears MASK_IGN
+0x7    Requests a memory test, sets MASK_HOLD and clears MASK_IGN
 =====  ==================================================================
+
+Values 0x0 to 0x3 leave MASK_IGN as it is. Because every write with byte
+strobe 0 also writes MASK_HOLD, firmware that clears the flag writes the
+hold it wants to keep, for example 0x6 while the masks are pinned.
 
 4.4 INTERVAL
 ------------
@@ -443,9 +488,20 @@ Bits     Name          Function
 1        INIT_BUSY     The initialization sweep is running
 2        BIST_BUSY     A memory test is requested or running
 3        ALLOC_BUSY    The allocator is running
-15:4     --            Reserved, 0
+4        MASK_IGN      A MASK write has been ignored since the flag was last
+                       cleared (section 4.8). Sticky, reset 0
+11:5     --            Reserved, 0
+15:12    REV           Layout revision, 1 in release 1.2
 31:16    SEQ           Interval sequence count
 =======  ============  ======================================================
+
+MASK_IGN sets at the register edge at which an ignored MASK write is
+performed. It then stays set until a CTRL write with byte strobe 0 set and
+IGN_CLR at 1 is performed, or until either reset (section 3.1). It tells
+firmware that at least one MASK write was lost, not which one or how many.
+
+REV is fixed in the layout. Bits 15:12 read 0 in releases 1.0 and 1.1, where
+they are reserved, and each later metal-only change raises REV by one.
 
 SEQ resets to 0 and increases by one (modulo 65,536) at every interval end
 and at the end of every memory test, because a test clears the counts.
@@ -489,10 +545,14 @@ A MASK write takes effect only if MASK_HOLD is 1 at the register edge on
 which the write is performed. Byte strobe 0 then writes bits 7:0 from
 ``axi_wdata[7:0]``, and byte strobe 1 writes bits 14:8 from
 ``axi_wdata[14:8]``. Bit 15 stays 1 whatever ``axi_wdata[15]`` is, and byte
-strobes 2 and 3 and ``axi_wdata[31:16]`` are ignored. A MASK write while
-MASK_HOLD is 0 is ignored like a write to a read-only register, with an OKAY
-response. The time at which a written mask reaches ``way_mask`` is given in
-section 6.2.
+strobes 2 and 3 and ``axi_wdata[31:16]`` are ignored. The time at which a
+written mask reaches ``way_mask`` is given in section 6.2.
+
+A MASK write while MASK_HOLD is 0 is ignored as a whole, with an OKAY
+response, and changes no mask bit. It sets STATUS.MASK_IGN at the register
+edge at which it is performed, whatever its byte strobes, so a write with no
+strobe set sets the flag as well. A MASK write while MASK_HOLD is 1 leaves
+the flag as it is, also when no strobe is set.
 
 5 Counting
 ==========
@@ -649,15 +709,17 @@ samples in flight and a pending count read complete. The test then takes the
 macros. The tag macros need 640 operations and the counter macros 1,280.
 After the test the tag macros are initialized again (64 cycles), every count
 of both regions is cleared, SEQ increases, and ``bist_done`` rises. The way
-masks keep their values through a test. Because a CTRL write sets both of
-its bits, a test started by writing CTRL = 0x1 clears MASK_HOLD, and one
-started by writing 0x3 keeps it. A run from an idle block finishes in under
-1,500 core cycles.
+masks keep their values through a test. Because a CTRL write with byte
+strobe 0 set also writes MASK_HOLD, a test started by writing CTRL = 0x1
+clears MASK_HOLD, and one started by writing 0x3 keeps it. Neither changes
+MASK_IGN, and a test started by writing 0x5 or 0x7 also clears the flag. A
+run from an idle block finishes in under 1,500 core cycles.
 
 The mask registers take no part in the initialization sweep, so MASK and
 CTRL writes are performed whenever the slave takes them, also during a test
 and during the sweep after a core reset or a test. No accepted write is
-lost.
+lost. MASK_IGN therefore sets and clears during a test and a sweep as at any
+other time.
 
 A rising edge on ``bist_start`` is taken at the core edge where the pin is
 first sampled high. A write of CTRL.BIST_START is taken at the core edge
@@ -712,6 +774,21 @@ CTRL write and MASK write on one edge       Never on one edge, because the
                                             before it
 MASK write and a core reset on one core     The reset wins, and the masks are
 edge                                        all ones
+Ignored MASK write and a CTRL write with    Never on one edge, because the
+IGN_CLR set                                 slave takes one write at a time.
+                                            MASK_IGN shows the later of the
+                                            two
+STATUS read that samples at the edge at     The read returns MASK_IGN as it
+which a write sets or clears MASK_IGN       was before the write (section
+                                            4.1)
+Either reset and a MASK or CTRL write on    The reset wins, and the write is
+one register edge                           not performed. MASK_IGN is 0
+                                            after either reset, whatever
+                                            write was performed before the
+                                            reset took effect
+Ignored MASK write or CTRL write with       Performed as usual, so MASK_IGN
+IGN_CLR set, during the initialization      sets or clears (section 7.1)
+sweep or a memory test
 Core reset alone                            Section 3
 Register reset alone                        Section 3
 ==========================================  =================================

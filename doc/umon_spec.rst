@@ -513,3 +513,49 @@ firmware-pinned way masks. Its reason is the change record in *Bussum-UMON
 ports and registers*, section 1.1. The change is confined to ``umon_regs``,
 ``umon_alloc`` and the wiring between them in ``umon``, and every other unit
 stays as frozen. The figures above belong to the frozen RTL.
+
+It is lifted once more for the release 1.2 RTL alone, which reports ignored
+MASK writes and the layout revision. Its reason is the change record in
+*Bussum-UMON ports and registers*, section 1.2. The change is confined to
+``umon_regs`` and is kept as a patch on the release 1.1 RTL (section 13).
+
+13 Release 1.2
+==============
+
+13.1 Function
+-------------
+
+Release 1.2 adds one flip-flop and a constant field to the register block.
+``mask_ign`` in ``umon_regs`` holds STATUS.MASK_IGN on the register clock.
+It is kept in the same process as ``mask_hold`` and clears with it on
+``reg_rst``, which either reset asserts. It sets at the register edge at
+which a MASK write is performed while ``mask_hold`` is 0, whatever the
+write's byte strobes, and clears at the edge at which a CTRL write with byte
+strobe 0 set and bit 2 (IGN_CLR) set is performed. A set takes priority over
+a clear, although the slave never performs both on one edge. The STATUS
+read returns the flag in bit 4 and the constant 1 in bits 15:12 (REV).
+CTRL bit 2 is not stored and reads as 0.
+
+The flag is written and read in the register domain alone, so the change
+adds no crossing between the clocks. The way masks, the allocator and the
+core domain are unchanged, and so is every rule of section 11. The
+behaviour at the ports is given in *Bussum-UMON ports and registers*,
+section 1.2.
+
+The change is made in metal alone on the release 1.1 layout. Every cell of
+that layout stays in place, and the new logic is built from the spare cells
+that release 1.1 placed (section 10.1). REV gives firmware the layout
+revision. It is 0 on releases 1.0 and 1.1 and rises by one with each later
+metal-only change.
+
+13.2 Sources
+------------
+
+The release 1.1 design is frozen as it stands: ``rtl/``, ``tb/``, the
+constraints and the flow stages of releases 1.0 and 1.1. The release 1.2
+changes to the RTL, the model and the bench are unified diffs in ``eco/``
+(``r12_rtl.patch``, ``r12_model.patch`` and ``r12_bench.patch``).
+``scripts/r12_sources.sh`` applies them in that order with ``patch -p1`` to
+a copy of ``rtl/`` and ``tb/`` in ``build/umon/r12/src``, and the release
+1.2 synthesis, bench and sign-off read that copy. The RTL patch changes
+``umon_regs`` alone.
