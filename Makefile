@@ -203,6 +203,84 @@ $(BUILD_DIR)/eco_final.sha256: $(BUILD_DIR)/7_eco.odb FORCE
 $(BUILD_DIR)/7_final.odb: $(BUILD_DIR)/eco_final.sha256
 	$(call run_openroad,flow/eco_final.tcl,eco_final)
 
+# ------------------------------------------------------------------------------
+# Release 1.2: metal change on the release 1.1 layout
+# ------------------------------------------------------------------------------
+
+# The release 1.2 RTL and testbench are patches in eco/ on a copy of rtl/ and
+# tb/, which stay the release 1.1 design.
+R12_DIR       := $(BUILD_DIR)/r12
+R12_RTL_FILES := $(patsubst rtl/%,$(R12_DIR)/synth_src/rtl/%,$(RTL_FILES))
+
+.PHONY: r12-sources r12-synth
+
+r12-sources:
+	scripts/r12_sources.sh $(R12_DIR)/src
+
+$(R12_DIR)/synth.sha256: FORCE
+	@mkdir -p $(R12_DIR)/logs
+	$(call digest,$(RTL_FILES) eco/r12_rtl.patch scripts/r12_sources.sh flow/synth.tcl $(SETTINGS))
+
+r12-synth: $(R12_DIR)/1_synth.v
+
+$(R12_DIR)/1_synth.v: $(R12_DIR)/synth.sha256
+	@scripts/r12_sources.sh --rtl $(R12_DIR)/synth_src
+	@echo "yosys flow/synth.tcl (release 1.2) -> $(R12_DIR)/logs/synth.log"
+	@BUILD_DIR=$(R12_DIR) RTL_FILES="$(R12_RTL_FILES)" $(YOSYS) -c flow/synth.tcl > $(R12_DIR)/logs/synth.log 2>&1 || { tail -40 $(R12_DIR)/logs/synth.log; exit 1; }
+
+# The start is the rebuilt release 1.1 layout, once it matches the release
+# 1.1 checksums. The patch rewires spares in the database, the changed nets
+# are routed in a scratch copy and spliced back, and the final database and
+# views follow.
+R12_STAGES := r12-patch r12-route r12-final r12-gds
+.PHONY: e01-match $(R12_STAGES)
+
+e01-match: $(BUILD_DIR)/7_final.match
+
+$(BUILD_DIR)/7_final.match: $(BUILD_DIR)/7_final.gds base/manifest_1_1.txt
+	@sed '1,10s/^\*DATE ".*"$$/*DATE "not recorded"/' $(BUILD_DIR)/7_final.spef > $(BUILD_DIR)/7_final.handoff.spef
+	@rm -f $@
+	@status=0; for pair in umon.gds:7_final.gds umon.v:7_final.v umon.spef:7_final.handoff.spef; do \
+	  file=$${pair%%:*}; built=$$(sha256sum $(BUILD_DIR)/$${pair#*:} 2>/dev/null | cut -d' ' -f1); \
+	  committed=$$(awk -v f=$$file '$$3 == f {print $$1}' base/manifest_1_1.txt); \
+	  if [ -n "$$committed" ] && [ "$$committed" = "$$built" ]; then echo "E01 MATCH $$file $$built" | tee -a $@.new; \
+	  else echo "E01 DIFFER $$file release 1.1 $${committed:-none}, built $${built:-none}"; status=1; fi; \
+	done; [ $$status -eq 0 ] && mv $@.new $@; rm -f $@.new; exit $$status
+
+r12-patch: $(BUILD_DIR)/8_patch.odb
+r12-route: $(BUILD_DIR)/8_route.odb
+r12-final: $(BUILD_DIR)/8_final.odb
+r12-gds: $(BUILD_DIR)/8_final.gds
+
+$(BUILD_DIR)/r12_patch.sha256: $(BUILD_DIR)/7_final.match FORCE
+	$(call digest,$(BUILD_DIR)/7_final.odb $(BUILD_DIR)/umon_spares.csv flow/r12_patch.tcl flow/scan.tcl $(SETTINGS))
+
+$(BUILD_DIR)/8_patch.odb: $(BUILD_DIR)/r12_patch.sha256
+	$(call run_openroad,flow/r12_patch.tcl,r12_patch)
+	@grep -h "^r12 patch" $(LOGS)/r12_patch.log
+
+$(BUILD_DIR)/r12_route.sha256: $(BUILD_DIR)/8_patch.odb FORCE
+	$(call digest,$< $(BUILD_DIR)/r12_route_plan.txt flow/r12_route.py flow/r12_route.tcl $(SETTINGS))
+
+$(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/r12_route.sha256
+	@echo "openroad -python flow/r12_route.py prepare -> $(LOGS)/r12_prepare.log"
+	@$(OPENROAD) -python -no_init -exit flow/r12_route.py prepare > $(LOGS)/r12_prepare.log 2>&1 || { grep -v "memory leak" $(LOGS)/r12_prepare.log | tail -20; exit 1; }
+	$(call run_openroad,flow/r12_route.tcl,r12_route)
+	@echo "openroad -python flow/r12_route.py splice -> $(LOGS)/r12_splice.log"
+	@$(OPENROAD) -python -no_init -exit flow/r12_route.py splice > $(LOGS)/r12_splice.log 2>&1 || { grep -v "memory leak" $(LOGS)/r12_splice.log | tail -20; exit 1; }
+	@grep -h "^r12 route" $(LOGS)/r12_prepare.log $(LOGS)/r12_route.log $(LOGS)/r12_splice.log
+
+$(BUILD_DIR)/r12_final.sha256: $(BUILD_DIR)/8_route.odb FORCE
+	$(call digest,$< flow/r12_final.tcl $(SETTINGS))
+
+# The metal guard holds the final database to the start: every cell, fill
+# included, and every shape from V5 up.
+$(BUILD_DIR)/8_final.odb: $(BUILD_DIR)/r12_final.sha256
+	$(call run_openroad,flow/r12_final.tcl,r12_final)
+	@GUARD_START=$(BUILD_DIR)/7_final.odb GUARD_DB=$@ $(OPENROAD) -no_init -exit scripts/metal_guard.tcl \
+	  > $(LOGS)/r12_guard.log 2>&1 || { tail -20 $(LOGS)/r12_guard.log; exit 1; }
+	@grep -E "^(cells_|nets_changed|GUARD)" $(LOGS)/r12_guard.log
+
 # The base rebuild against the release 1.0 layout checksums, with the
 # extraction date fixed as the hand-off set writes it
 # BASE_STEM=7_final compares the changed layout instead, which must differ.
@@ -257,7 +335,7 @@ $(BUILD_DIR)/%_final.gds: $(BUILD_DIR)/%_final.odb $(BUILD_DIR)/klayout.lyt scri
 # Targets outside sign-off
 # ------------------------------------------------------------------------------
 
-TARGETS_DB ?= $(BUILD_DIR)/7_final.odb
+TARGETS_DB ?= $(BUILD_DIR)/8_final.odb
 
 targets: $(TARGETS_DB)
 	@TARGETS_DB=$(TARGETS_DB) $(OPENROAD) -no_init -exit scripts/targets.tcl \
@@ -286,10 +364,15 @@ HANDOFF_FILES := umon.lef umon_pins.csv umon_scan.stil umon_spares.csv manifest.
                  $(foreach mode,func shift capture bist,umon_$(mode).sdc) \
                  $(foreach view,func_ss func_tt func_ff shift_ss shift_ff capture_ss capture_ff,umon_$(view)_early.lib umon_$(view)_late.lib)
 
-views: $(BUILD_DIR)/7_final.gds
+# The hand-off set is written from the release 1.2 layout; FINAL_STEM=7_final
+# writes release 1.1's.
+FINAL_STEM ?= 8_final
+export FINAL_STEM
+
+views: $(BUILD_DIR)/$(FINAL_STEM).gds
 	scripts/handoff.sh --views
 
-handoff: $(BUILD_DIR)/7_final.gds
+handoff: $(BUILD_DIR)/$(FINAL_STEM).gds
 	scripts/handoff.sh --run "$(HANDOFF_RUN)"
 
 handoff-update:
@@ -338,10 +421,13 @@ signoff:
 	rm -rf $(BUILD_DIR)
 	$(MAKE) gds
 	$(MAKE) base-match
-	$(MAKE) eco-gds eco-synth handoff
+	$(MAKE) eco-gds eco-synth
+	$(MAKE) e01-match
+	$(MAKE) r12-gds r12-synth r12-sources
+	$(MAKE) handoff
 	@status=0; \
-	  signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
-	  $(MAKE) -k targets flow-ci own-checks views-check handoff-match || status=1; \
+	  signoff run signoff/$(DESIGN)_r12.toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)_r12 || status=1; \
+	  $(MAKE) -k targets flow-ci own-checks-r12 views-check handoff-match || status=1; \
 	  exit $$status
 
 # The rebuilt GDS, netlist and SPEF against the checksums of the committed
@@ -389,6 +475,51 @@ own-checks-bad: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/7_final.odb $(ECO_DIR)/1_s
 	! $(MAKE) --no-print-directory base-match BASE_STEM=7_final
 
 # ------------------------------------------------------------------------------
+# Release 1.2 checks
+# ------------------------------------------------------------------------------
+
+# The same own checks on the release 1.2 layout, against the synthesis of
+# the release 1.2 RTL, with the chain report, register map and spare table
+# that the metal change writes.
+R12_TABLE := $(BUILD_DIR)/r12_spares.csv
+SCAN_R12  := --db $(BUILD_DIR)/8_final.odb --reference $(R12_DIR)/1_synth.v --report $(BUILD_DIR)/reports/r12_scan_chains.rpt \
+             --map $(BUILD_DIR)/r12_register_map.txt
+GUARD_BAD := moved added removed resized wire
+
+.PHONY: own-checks-r12 own-checks-r12-bad
+
+own-checks-r12: $(BUILD_DIR)/8_final.odb $(R12_DIR)/1_synth.v r12-sources
+	scripts/scan_shift.sh $(SCAN_R12) --out build/checks/scan_shift_r12
+	scripts/xcheck.sh rtl --design eco/r12_design.json --out build/checks/xcheck_rtl_r12
+	scripts/xcheck.sh netlist --netlist $(R12_DIR)/1_synth.v --out build/checks/xcheck_netlist_r12
+	scripts/check_spares.sh --db $(BUILD_DIR)/8_final.odb --table $(R12_TABLE) --reserve 40 --log $(LOGS)/check_spares_r12.log
+	scripts/gatesim_r12.sh --netlist $(BUILD_DIR)/8_final.v --out build/checks/gatesim_r12
+	@CHECK_DB=$(BUILD_DIR)/8_final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(LOGS)/check_floorplan_r12.log 2>&1 || { cat $(LOGS)/check_floorplan_r12.log; exit 1; }
+	@tail -1 $(LOGS)/check_floorplan_r12.log
+	@GUARD_START=$(BUILD_DIR)/7_final.odb GUARD_DB=$(BUILD_DIR)/8_final.odb $(OPENROAD) -no_init -exit scripts/metal_guard.tcl \
+	  > $(LOGS)/r12_guard_check.log 2>&1 || { tail -20 $(LOGS)/r12_guard_check.log; exit 1; }
+	@tail -1 $(LOGS)/r12_guard_check.log
+
+# Each release 1.2 check on a bad input, which must fail for its own reason
+own-checks-r12-bad: $(BUILD_DIR)/8_final.odb $(R12_DIR)/1_synth.v
+	@for fault in $(GUARD_BAD); do \
+	  log=$(LOGS)/r12_guard_$$fault.log; \
+	  GUARD_START=$(BUILD_DIR)/7_final.odb GUARD_DB=$(BUILD_DIR)/8_final.odb GUARD_BAD=$$fault \
+	    $(OPENROAD) -no_init -exit scripts/metal_guard.tcl > $$log 2>&1 && { echo "metal guard passed the $$fault fault" >&2; exit 1; }; \
+	  tail -1 $$log | grep "^GUARD FAIL" || { echo "metal guard failed on $$fault for another reason" >&2; exit 1; }; \
+	done
+	! scripts/check_spares.sh --db $(BUILD_DIR)/8_final.odb --table $(R12_TABLE) --break tie-buffer --log $(LOGS)/check_spares_tie_buffer.log
+	grep -q "^FAIL tie net" $(LOGS)/check_spares_tie_buffer.log
+	! scripts/check_spares.sh --db $(BUILD_DIR)/7_final.odb --table handoff/umon_spares.csv --break used-input --log $(LOGS)/check_spares_used_input.log
+	grep -q "^FAIL used" $(LOGS)/check_spares_used_input.log
+	! scripts/check_spares.sh --db $(BUILD_DIR)/8_final.odb --table $(R12_TABLE) --reserve 40 --break reserve --log $(LOGS)/check_spares_reserve.log
+	grep -q "^FAIL reserve" $(LOGS)/check_spares_reserve.log
+	scripts/gatesim_r12.sh --netlist $(BUILD_DIR)/8_final.v --break hold --out build/checks/gatesim_r12_hold 2>&1 | tee /dev/stderr | grep "^FAIL .*masks held at every core edge" >/dev/null
+	scripts/gatesim_r12.sh --netlist $(BUILD_DIR)/7_final.v --out build/checks/gatesim_r12_r11 2>&1 | tee /dev/stderr | grep "^FAIL .*STATUS.MASK_IGN reads 0" >/dev/null
+	scripts/spare_guard_bad.sh --out build/checks/spare_guard
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
@@ -427,11 +558,11 @@ flow-ci: checks check-floorplan
 
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci-function:
-	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci-function
+ci-function: r12-sources
+	signoff run signoff/$(DESIGN)_r12.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci-function
 
 ci-early: $(BUILD_DIR)/4_place.odb
-	signoff run signoff/$(DESIGN).toml --early $< --out build/signoff/ci-early
+	signoff run signoff/$(DESIGN)_r12.toml --early $< --out build/signoff/ci-early
 
 ci: ci-function flow-ci ci-early
 
@@ -448,7 +579,7 @@ picture: $(BUILD_DIR)/4_place.odb
 	convert $(BUILD_DIR)/place_full.png -resize 800x -colors 32 PNG8:runs/$(DESIGN)_place.png
 	@ls -l runs/$(DESIGN)_place.png
 
-route-picture: $(BUILD_DIR)/7_final.odb
+route-picture: $(BUILD_DIR)/$(FINAL_STEM).odb
 	@QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE=$(BUILD_DIR)/route_full.png PICTURE_ROUTED=1 \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(LOGS)/route_picture.log 2>&1 || { tail -20 $(LOGS)/route_picture.log; exit 1; }
 	convert $(BUILD_DIR)/route_full.png -resize 800x -colors 64 PNG8:runs/$(DESIGN)_route.png

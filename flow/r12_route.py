@@ -1,0 +1,266 @@
+# ==============================================================================
+# r12_route.py
+# Release 1.2 routing below M6, spliced into the patched database
+# ==============================================================================
+
+# The router moves the wires of neighbouring nets, whatever their wire type
+# or dont_touch, so the changed nets are routed in a scratch copy of the
+# area around them in which every other net is special and fixed. Their new
+# wires are then copied into the patched database, where tapped nets keep
+# their old wires and gain the new ones.
+
+import os
+import sys
+import time
+import faulthandler
+
+faulthandler.enable()
+
+import odb
+
+build_dir = os.environ.get("BUILD_DIR", "build/umon")
+threads = int(os.environ.get("ROUTE_THREADS", os.environ.get("NUM_THREADS", "4")))
+reports = os.path.join(build_dir, "reports")
+start = time.time()
+
+
+def fail(message):
+    print(f"r12 route: ERROR {message}")
+    sys.exit(1)
+
+
+# ------------------------------------------------------------------------------
+# Plan
+# ------------------------------------------------------------------------------
+
+plan = {}
+with open(os.path.join(build_dir, "r12_route_plan.txt")) as handle:
+    for line in handle:
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 5:
+            fail(f"unparsed plan line: {line.strip()}")
+        name, mode, tap, pins, upper = fields
+        plan[name] = {"mode": mode, "tap": tap, "pins": pins.split(), "upper": upper.split()}
+print(f"r12 route: {len(plan)} nets in the plan")
+
+step = sys.argv[1] if len(sys.argv) > 1 else ""
+if step not in ("prepare", "splice"):
+    fail("give the step: prepare or splice")
+
+
+# ------------------------------------------------------------------------------
+# Splice
+# ------------------------------------------------------------------------------
+
+# Shapes are copied out at once, since the iterator reuses its storage.
+def wire_shapes(wire):
+    shapes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            item = shape.shape
+            if item.isVia():
+                via = item.getTechVia()
+                if via is None:
+                    fail(f"block via on {wire.getNet().getName()}")
+                x, y = item.getViaXY()
+                shapes.append((via, x, y, item.xMin(), item.yMin(), item.xMax(), item.yMax()))
+            else:
+                shapes.append((item.getTechLayer(), None, None, item.xMin(), item.yMin(), item.xMax(), item.yMax()))
+    return shapes
+
+
+
+def copy_wire(source, target_net, append, patched, tech):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(source)
+    encoder = odb.dbWireEncoder()
+    if append:
+        encoder.append(target_net.getWire())
+    else:
+        encoder.begin(odb.dbWire.create(target_net))
+    junctions = {}
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode == odb.dbWireDecoder.PATH:
+            encoder.newPath(tech.findLayer(decoder.getLayer().getName()), decoder.getWireType())
+        elif opcode == odb.dbWireDecoder.JUNCTION:
+            encoder.newPath(junctions[decoder.getJunctionValue()], decoder.getWireType())
+        elif opcode == odb.dbWireDecoder.SHORT:
+            encoder.newPathShort(junctions[decoder.getJunctionValue()],
+                                 tech.findLayer(decoder.getLayer().getName()), decoder.getWireType())
+        elif opcode == odb.dbWireDecoder.POINT:
+            x, y = decoder.getPoint()
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            x, y, extension = decoder.getPoint_ext()
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, extension)
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            via = tech.findVia(decoder.getTechVia().getName())
+            junctions[decoder.getJunctionId()] = encoder.addTechVia(via)
+        elif opcode == odb.dbWireDecoder.RECT:
+            # The decoder hands no patch deltas to Python, so they are read
+            # from the four wire entries that the patch occupies.
+            index = decoder.getJunctionId()
+            encoder.addRect(*(source.getData(index + offset) for offset in range(4)))
+        elif opcode == odb.dbWireDecoder.ITERM:
+            iterm = decoder.getITerm()
+            inst = patched.findInst(iterm.getInst().getName())
+            encoder.addITerm(inst.findITerm(iterm.getMTerm().getName()))
+        elif opcode == odb.dbWireDecoder.BTERM:
+            fail(f"port on the new wire of {target_net.getName()}")
+        else:
+            fail(f"opcode {opcode} on the new wire of {target_net.getName()}")
+    encoder.end()
+
+
+if step == "splice":
+    routed_db = odb.dbDatabase.create()
+    odb.read_db(routed_db, f"{build_dir}/r12_scratch_routed.odb")
+    routed = routed_db.getChip().getBlock()
+    patched_db = odb.dbDatabase.create()
+    odb.read_db(patched_db, f"{build_dir}/8_patch.odb")
+    patched = patched_db.getChip().getBlock()
+    tech = patched_db.getTech()
+    for name, entry in plan.items():
+        source = routed.findNet(name)
+        target = patched.findNet(name)
+        if source is None or source.getWire() is None:
+            fail(f"{name} was not routed")
+        if target is None:
+            fail(f"net {name} not in the patched database")
+        append = entry["mode"] == "tap"
+        if append and target.getWire() is None:
+            fail(f"tapped net {name} has no wire to keep")
+        if not append and target.getWire() is not None:
+            fail(f"net {name} to be routed still has a wire")
+        old_shapes = wire_shapes(target.getWire()) if append else []
+        copy_wire(source.getWire(), target, append, patched, tech)
+
+        # The copy must give exactly the old shapes and the routed ones.
+        def names(shapes):
+            return sorted((item[0].getName(),) + item[1:] for item in shapes)
+        if names(wire_shapes(target.getWire())) != names(old_shapes + wire_shapes(source.getWire())):
+            fail(f"the spliced wire of {name} differs from its route")
+    odb.write_db(patched_db, f"{build_dir}/8_route.odb")
+    print(f"r12 route: {len(plan)} nets spliced into {build_dir}/8_route.odb")
+    print(f"stage r12_splice finished in {time.time() - start:.0f} s")
+    sys.exit(0)
+
+# ------------------------------------------------------------------------------
+# Scratch copy
+# ------------------------------------------------------------------------------
+
+scratch_db = odb.dbDatabase.create()
+odb.read_db(scratch_db, f"{build_dir}/8_patch.odb")
+scratch = scratch_db.getChip().getBlock()
+
+# dont_touch only guards repair, and the scratch copy is thrown away.
+for net in scratch.getNets():
+    net.setDoNotTouch(False)
+for inst in scratch.getInsts():
+    inst.setDoNotTouch(False)
+
+
+def pin_name(iterm):
+    return f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+
+
+
+# The window holds every pin of the planned nets, with room for detours.
+margin = int(15 * scratch.getDefUnits())
+xs, ys = [], []
+for name, entry in plan.items():
+    net = scratch.findNet(name)
+    if net is None:
+        fail(f"net {name} not in the scratch copy")
+    wanted = set(entry["pins"]) | {entry["tap"]}
+    for iterm in net.getITerms():
+        if entry["mode"] == "tap" and pin_name(iterm) not in wanted:
+            continue
+        box = iterm.getBBox()
+        xs += [box.xMin(), box.xMax()]
+        ys += [box.yMin(), box.yMax()]
+window = odb.Rect(min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin)
+dbu = scratch.getDefUnits()
+print(f"r12 route: window {window.xMin() / dbu:.1f} {window.yMin() / dbu:.1f} "
+      f"{window.xMax() / dbu:.1f} {window.yMax() / dbu:.1f} um")
+
+
+def in_window(x0, y0, x1, y1):
+    return x0 <= window.xMax() and x1 >= window.xMin() and y0 <= window.yMax() and y1 >= window.yMin()
+
+
+def box_in_window(box):
+    return in_window(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def make_special(net, shapes):
+    swire = odb.dbSWire.create(net, "FIXED")
+    for owner, x, y, x0, y0, x1, y1 in shapes:
+        if x is not None:
+            odb.dbSBox.create(swire, owner, x, y, "NONE")
+        else:
+            odb.dbSBox.create(swire, owner, x0, y0, x1, y1, "NONE")
+
+
+# Nets outside the window are dropped, nets inside it become fixed special
+# wiring, and the planned nets keep only their new pins and, when tapped,
+# the old pin that they join at.
+dropped = kept = 0
+for net in list(scratch.getNets()):
+    if net.isSpecial():
+        continue
+    name = net.getName()
+    wire = net.getWire()
+    if name in plan:
+        entry = plan[name]
+        if entry["mode"] == "route":
+            if wire is not None:
+                fail(f"{name} still has a wire")
+            continue
+        shapes = wire_shapes(wire) if wire is not None else []
+        if wire is not None:
+            odb.dbWire.destroy(wire)
+        make_special(net, shapes)
+        keep_pins = set(entry["pins"]) | {entry["tap"]}
+        for iterm in list(net.getITerms()):
+            if pin_name(iterm) not in keep_pins:
+                iterm.disconnect()
+        for bterm in net.getBTerms():
+            fail(f"tapped net {name} has a port")
+        continue
+    shapes = wire_shapes(wire) if wire is not None else []
+    inside = any(in_window(*item[3:]) for item in shapes)
+    if not inside:
+        for iterm in net.getITerms():
+            if box_in_window(iterm.getBBox()):
+                inside = True
+                break
+    if not inside:
+        odb.dbNet.destroy(net)
+        dropped += 1
+        continue
+    if wire is not None:
+        odb.dbWire.destroy(wire)
+    make_special(net, shapes)
+    net.setSpecial()
+    kept += 1
+
+removed = 0
+for inst in list(scratch.getInsts()):
+    if not box_in_window(inst.getBBox()):
+        odb.dbInst.destroy(inst)
+        removed += 1
+print(f"r12 route: {kept} nets fixed as special wiring, {dropped} nets and {removed} cells outside the window dropped")
+
+odb.write_def(scratch, f"{build_dir}/r12_scratch.def")
+print(f"r12 route: scratch copy written to {build_dir}/r12_scratch.def")
+print(f"stage r12_prepare finished in {time.time() - start:.0f} s")
