@@ -4,7 +4,7 @@
 # ==============================================================================
 
 # Run on a database, by default the final one:
-#   TARGETS_DB=build/umon/7_final.odb openroad -no_init -exit scripts/targets.tcl
+#   TARGETS_DB=build/umon/8_final.odb openroad -no_init -exit scripts/targets.tcl
 # TARGETS_SKEW_PS and TARGETS_MACRO_SLACK_PS override those two limits.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
@@ -32,7 +32,7 @@ proc limit {variable default} {
 # Design
 # ------------------------------------------------------------------------------
 
-set database [limit TARGETS_DB $build_dir/7_final.odb]
+set database [limit TARGETS_DB $build_dir/8_final.odb]
 load_libraries
 read_db $database
 set block [ord::get_db_block]
@@ -135,6 +135,35 @@ if {$trunk eq "NULL"} {
   target "register insertion, port registers (ps)" [clock_figure reg_clk "port registers" mean] ps $reg_insertion_cap_ps max
   target "register insertion, port registers, floor (ps)" [clock_figure reg_clk "port registers" mean] ps $reg_insertion_floor_ps min
   target "core skew, all sinks (ps)" [clock_figure core_clk "all sinks" skew] ps [limit TARGETS_SKEW_PS $core_skew_cap_ps] max
+  if {[clock_figure reg_clk "all sinks" skew] ne ""} {
+    puts [format "INFO register clock skew, all sinks            %10.1f ps" [clock_figure reg_clk "all sinks" skew]]
+  }
+
+  # A spare flip-flop put to use joins an existing register clock leaf.
+  # Each such leaf is measured at all its sinks, the new one included.
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![string match DFF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lappend pins [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set arrivals [clock_pin_arrivals $pins]
+    set summary [arrival_summary $arrivals]
+    set new_pin "[$inst getName]/CLK"
+    if {![dict size $summary] || ![dict exists $arrivals $new_pin]} {
+      target "register insertion, leaf [$net getName] (ps)" "" ps $reg_insertion_cap_ps max
+      continue
+    }
+    # Judged as the latest sink of the whole tree is: the mean of early and
+    # late arrival.
+    lassign [dict get $arrivals $new_pin] early late
+    puts [format "INFO leaf %-36s %4d sinks, %.1f to %.1f ps, new sink %s at %.1f ps" [$net getName] \
+      [dict get $summary count] [dict get $summary min] [dict get $summary max] $new_pin [expr {($early + $late) / 2.0}]]
+    target "register insertion, leaf [$net getName] (ps)" [dict get $summary max] ps $reg_insertion_cap_ps max
+  }
 }
 
 # ------------------------------------------------------------------------------

@@ -9,11 +9,12 @@ cd "$(dirname "$0")/.."
 
 target=""
 netlist=build/umon/1_synth.v
+design_file=design.json
 break_reset=0
 out=""
 
 usage() {
-  echo "usage: $0 rtl|netlist [--netlist FILE] [--break-reset] [--out DIR]" >&2
+  echo "usage: $0 rtl|netlist [--design JSON] [--netlist FILE] [--break-reset] [--out DIR]" >&2
   exit 2
 }
 
@@ -27,6 +28,7 @@ esac
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist)     netlist=${2:?}; shift 2 ;;
+    --design)      design_file=${2:?}; shift 2 ;;
     --break-reset) break_reset=1; shift ;;
     --out)         out=${2:?}; shift 2 ;;
     *)             usage ;;
@@ -70,10 +72,10 @@ rm -rf "$out"/*.log "$out"/*.v "$out"/*.vvp "$out"/rtl
 
 sources=()
 if [ "$target" = rtl ]; then
-  file_list=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-    || fail "cannot read the file list of design.json"
+  file_list=$(python3 -c 'import json; print("\n".join(json.load(open("'"$design_file"'"))["files"]))') \
+    || fail "cannot read the file list of $design_file"
   mapfile -t rtl_files <<< "$file_list"
-  [ ${#rtl_files[@]} -gt 0 ] || fail "design.json lists no files"
+  [ ${#rtl_files[@]} -gt 0 ] || fail "$design_file lists no files"
   for file in "${rtl_files[@]}"; do
     [ -f "$file" ] || fail "$file not found"
   done
