@@ -518,6 +518,8 @@ own-checks-r12-bad: $(BUILD_DIR)/8_final.odb $(R12_DIR)/1_synth.v
 	scripts/gatesim_r12.sh --netlist $(BUILD_DIR)/8_final.v --break hold --out build/checks/gatesim_r12_hold 2>&1 | tee /dev/stderr | grep "^FAIL .*masks held at every core edge" >/dev/null
 	scripts/gatesim_r12.sh --netlist $(BUILD_DIR)/7_final.v --out build/checks/gatesim_r12_r11 2>&1 | tee /dev/stderr | grep "^FAIL .*STATUS.MASK_IGN reads 0" >/dev/null
 	scripts/spare_guard_bad.sh --out build/checks/spare_guard
+	scripts/scan_shift.sh $(SCAN_R12) --cut-mux --out build/checks/scan_shift_cut_mux 2>&1 | tee /dev/stderr | grep "^SCAN SHIFT FAIL: [1-9][0-9]* of 8 chains" >/dev/null
+	scripts/scan_shift.sh $(SCAN_R12) --break-mux --out build/checks/scan_shift_break_mux 2>&1 | tee /dev/stderr | grep "^SCAN CAPTURE FAIL: [1-9][0-9]* chains" >/dev/null
 
 # ------------------------------------------------------------------------------
 # Checks

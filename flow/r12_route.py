@@ -54,7 +54,23 @@ if step not in ("prepare", "splice"):
 # Splice
 # ------------------------------------------------------------------------------
 
-# Shapes are copied out at once, since the iterator reuses its storage.
+# Raw encoding of a wire: each patch rectangle is an opcode followed by
+# three operands, its corners relative to the last point. The decoder hands
+# no patch offsets to Python, so they are read from there.
+RAW_RECT = 14
+
+
+def patch_offsets(wire):
+    offsets = []
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & 0x1F == RAW_RECT:
+            offsets.append(tuple(wire.getData(index + offset) for offset in range(4)))
+    return offsets
+
+
+# Every shape of a wire as (layer or via, via x, via y, box): segments and
+# vias from the path iterator, which copies them out at once since it reuses
+# its storage, and patch rectangles from the encoding.
 def wire_shapes(wire):
     shapes = []
     paths = odb.dbWirePathItr()
@@ -72,8 +88,31 @@ def wire_shapes(wire):
                 shapes.append((via, x, y, item.xMin(), item.yMin(), item.xMax(), item.yMax()))
             else:
                 shapes.append((item.getTechLayer(), None, None, item.xMin(), item.yMin(), item.xMax(), item.yMax()))
+    offsets = patch_offsets(wire)
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    point = (0, 0)
+    patches = 0
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+            layer = decoder.getLayer()
+        elif opcode == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif opcode == odb.dbWireDecoder.RECT:
+            x0, y0, x1, y1 = offsets[patches]
+            patches += 1
+            shapes.append((layer, None, None, point[0] + min(x0, x1), point[1] + min(y0, y1),
+                           point[0] + max(x0, x1), point[1] + max(y0, y1)))
+    if patches != len(offsets):
+        fail(f"{wire.getNet().getName()}: {patches} patches decoded, {len(offsets)} encoded")
     return shapes
-
 
 
 def copy_wire(source, target_net, append, patched, tech):
@@ -85,6 +124,8 @@ def copy_wire(source, target_net, append, patched, tech):
     else:
         encoder.begin(odb.dbWire.create(target_net))
     junctions = {}
+    offsets = patch_offsets(source)
+    patches = 0
     while True:
         opcode = decoder.next()
         if opcode == odb.dbWireDecoder.END_DECODE:
@@ -106,10 +147,8 @@ def copy_wire(source, target_net, append, patched, tech):
             via = tech.findVia(decoder.getTechVia().getName())
             junctions[decoder.getJunctionId()] = encoder.addTechVia(via)
         elif opcode == odb.dbWireDecoder.RECT:
-            # The decoder hands no patch deltas to Python, so they are read
-            # from the four wire entries that the patch occupies.
-            index = decoder.getJunctionId()
-            encoder.addRect(*(source.getData(index + offset) for offset in range(4)))
+            encoder.addRect(*offsets[patches])
+            patches += 1
         elif opcode == odb.dbWireDecoder.ITERM:
             iterm = decoder.getITerm()
             inst = patched.findInst(iterm.getInst().getName())
@@ -211,9 +250,10 @@ def make_special(net, shapes):
             odb.dbSBox.create(swire, owner, x0, y0, x1, y1, "NONE")
 
 
-# Nets outside the window are dropped, nets inside it become fixed special
-# wiring, and the planned nets keep only their new pins and, when tapped,
-# the old pin that they join at.
+# Nets outside the window are dropped, and nets inside it become fixed
+# special wiring, patches included. A tapped net keeps only its new pins and
+# the old pin that it joins at, and its old wire becomes the special wiring
+# of a net of its own, so that every new wire keeps its distance from it.
 dropped = kept = 0
 for net in list(scratch.getNets()):
     if net.isSpecial():
@@ -226,10 +266,13 @@ for net in list(scratch.getNets()):
             if wire is not None:
                 fail(f"{name} still has a wire")
             continue
-        shapes = wire_shapes(wire) if wire is not None else []
-        if wire is not None:
-            odb.dbWire.destroy(wire)
-        make_special(net, shapes)
+        if wire is None:
+            fail(f"tapped net {name} has no wire")
+        shapes = wire_shapes(wire)
+        odb.dbWire.destroy(wire)
+        kept_net = odb.dbNet.create(scratch, f"{name}_kept")
+        make_special(kept_net, shapes)
+        kept_net.setSpecial()
         keep_pins = set(entry["pins"]) | {entry["tap"]}
         for iterm in list(net.getITerms()):
             if pin_name(iterm) not in keep_pins:

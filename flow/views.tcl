@@ -24,8 +24,10 @@ foreach lef [concat [list $tech_lef] $stdcell_lefs $macro_lefs] { read_lef $lef 
 foreach lib $stdcell_libs { read_liberty [string map [list _SS_ _${corner}_] $lib] }
 foreach lib $macro_libs { read_liberty $lib }
 
-read_db $build_dir/7_final.odb
-read_spef $build_dir/7_final.spef
+# FINAL_STEM=8_final writes the views of the release 1.2 layout.
+set final_stem [expr {[info exists ::env(FINAL_STEM)] ? $::env(FINAL_STEM) : "7_final"}]
+read_db $build_dir/$final_stem.odb
+read_spef $build_dir/$final_stem.spef
 
 # ------------------------------------------------------------------------------
 # Model constraints

@@ -279,9 +279,61 @@ foreach net [$block getNets] {
 # Scan chains
 # ------------------------------------------------------------------------------
 
-# Trace each chain from its scan_in port through SI pins to its scan_out
-# port. Repair may have put buffers or inverters on the scan nets, so each
-# net is searched through them.
+# Scan enable net back through buffers to the scan_en port
+proc scan_enable_net {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} { return 1 }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
+# A plain flop takes a chain through an AOI22 on its D pin when the other
+# pin of the chain's pair is a scan enable and the other pair is selected
+# by an inverter on that same enable. Returns the flop, or "" for any other
+# AOI22 input.
+proc scan_mux_flop {iterm} {
+  set mux [$iterm getInst]
+  if {![string match AOI22* [[$mux getMaster] getName]]} { return "" }
+  set partners {A1 A2 A2 A1 B1 B2 B2 B1}
+  set pin [[$iterm getMTerm] getName]
+  if {![dict exists $partners $pin]} { return "" }
+  set enable [[$mux findITerm [dict get $partners $pin]] getNet]
+  if {$enable eq "NULL" || ![scan_enable_net $enable]} { return "" }
+  set selected 0
+  foreach other [expr {[string match A* $pin] ? {B1 B2} : {A1 A2}}] {
+    set net [[$mux findITerm $other] getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inverter [$driver getInst]
+    if {![string match INV* [[$inverter getMaster] getName]]} continue
+    set input [[$inverter findITerm A] getNet]
+    if {$input ne "NULL" && [$input getName] eq [$enable getName]} { incr selected }
+  }
+  if {$selected != 1} { return "" }
+  set output [[$mux findITerm Y] getNet]
+  if {$output eq "NULL"} { return "" }
+  set flops {}
+  foreach load [$output getITerms] {
+    set inst [$load getInst]
+    if {[string match DFFHQN* [[$inst getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
+      lappend flops $inst
+    }
+  }
+  return [expr {[llength $flops] == 1 ? [lindex $flops 0] : ""}]
+}
+
+# Trace each chain from its scan_in port through SI pins and scan
+# multiplexers to its scan_out port. Repair may have put buffers or
+# inverters on the scan nets, so each net is searched through them.
 proc scan_sinks {net {depth 0}} {
   set found {}
   if {$depth > 16} { return $found }
@@ -295,6 +347,8 @@ proc scan_sinks {net {depth 0}} {
     set master [[$inst getMaster] getName]
     if {$pin eq "SI" || ($pin eq "D" && $master eq $::lockup_cell)} {
       lappend found [list pin $iterm]
+    } elseif {[string match AOI22* $master] && [set flop [scan_mux_flop $iterm]] ne ""} {
+      lappend found [list mux $flop]
     } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} { lappend found {*}[scan_sinks $output [expr {$depth + 1}]] }
@@ -305,6 +359,7 @@ proc scan_sinks {net {depth 0}} {
 
 set in_chain {}
 set lengths {}
+set mux_flops 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
@@ -319,7 +374,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     lassign [lindex $sinks 0] kind sink
     if {$kind eq "port"} { set reached $sink; break }
-    set inst [$sink getInst]
+    if {$kind eq "mux"} {
+      set inst $sink
+      incr mux_flops
+    } else {
+      set inst [$sink getInst]
+    }
     if {[dict exists $in_chain [$inst getName]]} { fail "chain $chain loops at [$inst getName]"; break }
     dict set in_chain [$inst getName] $chain
     if {[[$inst getMaster] getName] eq $lockup_cell} {
@@ -345,6 +405,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set longest  [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 puts "chain lengths: $lengths"
+puts "flops behind a scan multiplexer: $mux_flops"
 require {$shortest > 0 && ($longest - $shortest) <= 0.05 * $longest} "chain lengths $lengths differ by more than 5%"
 
 # Spare flops placed for metal-only changes, with every input on a spare
@@ -374,7 +435,7 @@ proc unconnected_spare {inst} {
 }
 
 # Reset synchronizers and unconnected spare flops are the two exceptions
-# to full scan.
+# to full scan. A spare flop put to use must be on a chain.
 set spare_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]

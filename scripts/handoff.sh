@@ -25,6 +25,14 @@ while [ $# -gt 0 ]; do
   esac
 done
 
+# FINAL_STEM=8_final hands off the release 1.2 layout, with its own chain
+# report and spare table.
+stem=${FINAL_STEM:-7_final}
+case "$stem" in
+  7_final) chains=$build/reports/eco_scan_chains.rpt; spares=$build/umon_spares.csv ;;
+  8_final) chains=$build/reports/r12_scan_chains.rpt; spares=$build/r12_spares.csv ;;
+  *)       fail_stem=1 ;;
+esac
 out=$build/handoff
 work=$out/work
 logs=$build/logs
@@ -44,8 +52,10 @@ for tool in openroad python3 sha256sum timeout git; do
   command -v "$tool" >/dev/null || fail "$tool not found"
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-for file in "$build"/7_final.odb "$build"/7_final.spef "$build"/7_final.v "$build"/7_final.gds \
-            "$build"/reports/eco_scan_chains.rpt "$build"/umon_spares.csv flow/umon_pins.csv; do
+[ -z "${fail_stem:-}" ] || fail "FINAL_STEM must be 7_final or 8_final, not $stem"
+export FINAL_STEM=$stem HANDOFF_SCAN_DB=$build/$stem.odb HANDOFF_SCAN_REPORT=$chains
+for file in "$build/$stem.odb" "$build/$stem.spef" "$build/$stem.v" "$build/$stem.gds" \
+            "$chains" "$spares" flow/umon_pins.csv; do
   [ -s "$file" ] || fail "$file not found"
 done
 for mode in $modes; do
@@ -143,12 +153,12 @@ grep -E "^(chain|wrote)" "$logs/handoff_scan.log"
 # Layout
 # ------------------------------------------------------------------------------
 
-cp "$build/umon_spares.csv" "$out/umon_spares.csv"
-cp "$build/7_final.gds"  "$out/umon.gds"
-cp "$build/7_final.v"    "$out/umon.v"
+cp "$spares"             "$out/umon_spares.csv"
+cp "$build/$stem.gds"    "$out/umon.gds"
+cp "$build/$stem.v"      "$out/umon.v"
 # The extraction stamps its date in the header, which is written as a fixed
 # text so that a rebuild gives the same bytes.
-sed '1,10s/^\*DATE ".*"$/*DATE "not recorded"/' "$build/7_final.spef" > "$out/umon.spef"
+sed '1,10s/^\*DATE ".*"$/*DATE "not recorded"/' "$build/$stem.spef" > "$out/umon.spef"
 
 # ------------------------------------------------------------------------------
 # Manifest
@@ -164,7 +174,7 @@ tree=clean
   echo "run     ${run:-unnamed}"
   echo "commit  $commit"
   echo "tree    $tree"
-  echo "source  $build/7_final.odb"
+  echo "source  $build/$stem.odb"
   echo ""
   echo "# sha256                                                            bytes  file"
   (cd "$out" && for file in umon.gds umon.v umon.spef umon.lef umon_pins.csv umon_scan.stil umon_spares.csv umon_*.sdc umon_*.lib; do

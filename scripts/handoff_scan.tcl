@@ -6,19 +6,75 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow scan.tcl]
 
-set output   $::env(HANDOFF_SCAN)
+set output       $::env(HANDOFF_SCAN)
+set database     $build_dir/7_final.odb
 set chain_report $build_dir/reports/eco_scan_chains.rpt
+if {[info exists ::env(HANDOFF_SCAN_DB)]}     { set database $::env(HANDOFF_SCAN_DB) }
+if {[info exists ::env(HANDOFF_SCAN_REPORT)]} { set chain_report $::env(HANDOFF_SCAN_REPORT) }
 
-read_db $build_dir/7_final.odb
+read_db $database
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
 # Chain trace
 # ------------------------------------------------------------------------------
 
-# From a net, follow buffers and inverters to the next scan input, lockup
-# latch or scan output. Hold repair put delay cells on many links, and the
-# functional fanout of each QN is left behind at its first gate.
+# Scan enable net back through buffers to the scan_en port
+proc scan_enable_net {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} { return 1 }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
+# A plain flop takes a chain through an AOI22 on its D pin when the other
+# pin of the chain's pair is a scan enable and the other pair is selected
+# by an inverter on that same enable. Returns the flop, or "" for any other
+# AOI22 input.
+proc scan_mux_flop {iterm} {
+  set mux [$iterm getInst]
+  if {![string match AOI22* [[$mux getMaster] getName]]} { return "" }
+  set partners {A1 A2 A2 A1 B1 B2 B2 B1}
+  set pin [[$iterm getMTerm] getName]
+  if {![dict exists $partners $pin]} { return "" }
+  set enable [[$mux findITerm [dict get $partners $pin]] getNet]
+  if {$enable eq "NULL" || ![scan_enable_net $enable]} { return "" }
+  set selected 0
+  foreach other [expr {[string match A* $pin] ? {B1 B2} : {A1 A2}}] {
+    set net [[$mux findITerm $other] getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inverter [$driver getInst]
+    if {![string match INV* [[$inverter getMaster] getName]]} continue
+    set input [[$inverter findITerm A] getNet]
+    if {$input ne "NULL" && [$input getName] eq [$enable getName]} { incr selected }
+  }
+  if {$selected != 1} { return "" }
+  set output [[$mux findITerm Y] getNet]
+  if {$output eq "NULL"} { return "" }
+  set flops {}
+  foreach load [$output getITerms] {
+    set inst [$load getInst]
+    if {[string match DFFHQN* [[$inst getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
+      lappend flops $inst
+    }
+  }
+  return [expr {[llength $flops] == 1 ? [lindex $flops 0] : ""}]
+}
+
+# From a net, follow buffers and inverters to the next scan input, scan
+# multiplexer, lockup latch or scan output. Hold repair put delay cells on
+# many links, and the functional fanout of each QN is left behind at its
+# first gate.
 proc next_scan_stop {block net} {
   set found {}
   set frontier [list [list $net 0]]
@@ -30,7 +86,7 @@ proc next_scan_stop {block net} {
     dict set seen [$net getName] 1
     foreach bterm [$net getBTerms] {
       if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} {
-        lappend found [list port [$bterm getName] $inverted]
+        lappend found [list port [$bterm getName] $inverted ""]
       }
     }
     foreach iterm [$net getITerms] {
@@ -39,9 +95,11 @@ proc next_scan_stop {block net} {
       set master [[$inst getMaster] getName]
       set pin    [[$iterm getMTerm] getName]
       if {[regexp {^SDF[HL]x} $master] && $pin eq "SI"} {
-        lappend found [list flop $inst $inverted]
+        lappend found [list flop $inst $inverted ""]
+      } elseif {[string match AOI22* $master] && [set flop [scan_mux_flop $iterm]] ne ""} {
+        lappend found [list flop $flop $inverted $inst]
       } elseif {[string match DLL* $master] && $pin eq "D" && [string match scan_lockup_* [$inst getName]]} {
-        lappend found [list latch $inst $inverted]
+        lappend found [list latch $inst $inverted ""]
       } elseif {[regexp {^(BUF|HB)} $master]} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} { lappend frontier [list $out $inverted] }
@@ -65,7 +123,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set link 0
   set parity 0
   while 1 {
-    lassign [next_scan_stop $block $net] kind object path_inverted
+    lassign [next_scan_stop $block $net] kind object path_inverted mux
     set link [expr {$link ^ $path_inverted}]
     if {$kind eq "port"} {
       if {$object ne "scan_out\[$chain\]"} { error "chain $chain ends at $object" }
@@ -77,10 +135,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set net [[$object findITerm Q] getNet]
       continue
     }
+    # The AOI22 of a scan multiplexer inverts into D.
+    if {$mux ne ""} {
+      set link [expr {!$link}]
+      set mux [$mux getName]
+    }
     set parity [expr {$parity ^ $link}]
-    lappend cells [list [$object getName] $link $parity [clock_domain $object] [[$object getMaster] getName]]
+    lappend cells [list [$object getName] $link $parity [clock_domain $object] [[$object getMaster] getName] $mux]
 
-    # SDFH stores SI and drives only QN, so every flop inverts the chain.
+    # Every flop drives only QN, so it inverts its stored state.
     set link 1
     set net [[$object findITerm QN] getNet]
   }
@@ -99,8 +162,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set handle [open $chain_report]
 gets $handle
 set mismatches 0
+set rows 0
 while {[gets $handle line] >= 0} {
-  if {![regexp {^(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)} $line -> chain length core reg lockups]} continue
+  if {[string trim $line] eq ""} continue
+  if {![regexp {^(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s*$} $line -> chain length core reg lockups]} {
+    error "$chain_report: cannot read '$line'"
+  }
+  if {![dict exists $chains $chain]} { error "$chain_report: no chain $chain" }
+  incr rows
   set cells [dict get $chains $chain cells]
   set traced_core [llength [lsearch -all -index 3 $cells core]]
   set traced_reg  [llength [lsearch -all -index 3 $cells reg]]
@@ -111,6 +180,7 @@ while {[gets $handle line] >= 0} {
   }
 }
 close $handle
+if {$rows != [dict size $chains]} { error "$chain_report: $rows chains, traced [dict size $chains]" }
 if {$mismatches} { error "$mismatches chains differ from $chain_report" }
 
 # Spare flops placed for metal-only changes, with every input on a spare
@@ -239,10 +309,12 @@ dict for {chain data} $chains {
   puts $handle "    ScanCells"
   set index 0
   foreach cell $cells {
-    lassign $cell name link parity domain master
+    lassign $cell name link parity domain master mux
     set mark [expr {$link ? "! " : ""}]
     set state [expr {$parity ? "inverted" : "true"}]
-    puts $handle "      $mark[quoted $name]  // [incr index] $domain $master, $state"
+    set via ""
+    if {$mux ne ""} { set via ", behind scan multiplexer [string map {\\ {}} $mux]" }
+    puts $handle "      $mark[quoted $name]  // [incr index] $domain $master, $state$via"
   }
   puts $handle "    ;"
   puts $handle "  }"

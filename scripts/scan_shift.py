@@ -16,6 +16,7 @@ ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[\w$]+(?:\[\d+\])?)\s*=\s*(\\\S+|[\w$]
 
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC)")
+MUX_PAIRS = (("A1", "A2"), ("B1", "B2"))
 SETTINGS = "flow/settings.tcl"
 
 
@@ -151,12 +152,41 @@ def reaches_port(net, port, instances, drivers):
     return False
 
 
+def scan_mux(flop, instances, drivers):
+    """AOI22 in front of the D pin of a plain flop, with one pair taking the
+    chain under a scan enable and the other pair selected by that enable's
+    inverse. Returns the multiplexer, its chain net and the enable net."""
+    data = instances[flop][1].get("D", [None])[0]
+    if data not in drivers:
+        return None
+    name, pin = drivers[data]
+    cell, pins = instances[name]
+    if not (cell.startswith("AOI22") and pin == "Y"):
+        return None
+    nets = {pin: pins.get(pin, [None])[0] for pair in MUX_PAIRS for pin in pair}
+    found = []
+    for shift_pair, function_pair in (MUX_PAIRS, MUX_PAIRS[::-1]):
+        for enable_pin, chain_pin in (shift_pair, shift_pair[::-1]):
+            enable = nets[enable_pin]
+            for inverse_pin in function_pair:
+                inverse = nets[inverse_pin]
+                if enable is None or inverse not in drivers:
+                    continue
+                inverter, _pin = drivers[inverse]
+                inverter_cell, inverter_pins = instances[inverter]
+                if inverter_cell.startswith("INV") and inverter_pins.get("A", [None])[0] == enable:
+                    found.append((name, nets[chain_pin], enable))
+    return found[0] if len(found) == 1 else None
+
+
 def trace_chain(chain, instances, drivers, aliases):
-    """Walk back from scan_out to scan_in through flops, lockups and buffers."""
+    """Walk back from scan_out to scan_in through flops, scan multiplexers,
+    lockups and buffers."""
     source = f"scan_in[{chain}]"
     net = aliases.get(f"scan_out[{chain}]", f"scan_out[{chain}]")
     flops = []
     downstream = []
+    muxes = {}
     lockups = 0
     inversions = 0
     visited = set()
@@ -173,6 +203,20 @@ def trace_chain(chain, instances, drivers, aliases):
             downstream.append(inversions)
             inversions += 1
             net = pins.get("SI", [None])[0]
+        elif cell.startswith("DFFHQN") and pin == "QN":
+            mux = scan_mux(name, instances, drivers)
+            if mux is None:
+                raise NetlistError(f"chain {chain}: {net} is driven by {cell} {name}/QN, which has no scan multiplexer")
+            mux_name, net, enable = mux
+            if mux_name in visited:
+                raise NetlistError(f"chain {chain}: loop at {mux_name}")
+            visited.add(mux_name)
+            flops.append(name)
+            downstream.append(inversions)
+            muxes[name] = (mux_name, enable)
+            # The AOI22 inverts into D and QN inverts again, so the hop
+            # keeps the polarity.
+            inversions += 2
         elif cell.startswith("DLL") and pin == "Q":
             lockups += 1
             net = pins.get("D", [None])[0]
@@ -187,7 +231,7 @@ def trace_chain(chain, instances, drivers, aliases):
             raise NetlistError(f"chain {chain}: scan input of {name} is open, after {len(flops) - 1} flops from scan_out")
     flops.reverse()
     downstream.reverse()
-    return flops, downstream, lockups, inversions
+    return flops, downstream, muxes, lockups, inversions
 
 
 # ------------------------------------------------------------------------------
@@ -261,11 +305,13 @@ def main():
     failures = []
     chained = set()
     order = []
+    polarity = {}
+    mux_hops = []
     print(f"{'chain':<6} {'report':>7} {'traced':>7} {'core':>6} {'reg':>6} {'lockups':>8} {'inverted':>9}  result")
     for chain in range(CHAINS):
         expected = report[chain]
         try:
-            flops, downstream, lockups, inversions = trace_chain(chain, instances, drivers, aliases)
+            flops, downstream, muxes, lockups, inversions = trace_chain(chain, instances, drivers, aliases)
         except NetlistError as error:
             failures.append(str(error))
             print(f"{chain:<6} {expected['length']:>7} {'-':>7} {'-':>6} {'-':>6} {'-':>8} {'-':>9}  FAIL")
@@ -280,7 +326,7 @@ def main():
             problems.append(f"core/reg {core}/{reg}, report {expected['core']}/{expected['reg']}")
         if lockups != expected["lockups"]:
             problems.append(f"lockups {lockups}, report {expected['lockups']}")
-        if inversions % 2 != len(flops) % 2:
+        if inversions % 2 != (len(flops) - len(muxes)) % 2:
             problems.append("an inverter outside the flops changes the polarity")
         other = [domain for domain in set(domains) if domain not in ("core", "reg")]
         if other:
@@ -289,18 +335,27 @@ def main():
         if crossings > lockups:
             problems.append(f"{crossings} clock crossings with {lockups} lockup latches")
         for flop in flops:
-            if not reaches_port(instances[flop][1]["SE"][0], "scan_en", instances, drivers):
+            enable = muxes[flop][1] if flop in muxes else instances[flop][1]["SE"][0]
+            if not reaches_port(enable, "scan_en", instances, drivers):
                 problems.append(f"{flop} scan enable is not scan_en")
                 break
         chained.update(flops)
         for position, (flop, after) in enumerate(zip(flops, downstream), 1):
             # Inversions from scan_in to the flop's state and from there,
-            # including its own QN, to scan_out.
-            order.append((chain, position, (inversions - after - 1) % 2, (after + 1) % 2, flop))
+            # including its own QN, to scan_out. The state of a flop behind
+            # a multiplexer is the inverse of the chain net.
+            order.append((chain, position, (inversions - after - 1) % 2, (after + 1) % 2, int(flop in muxes), flop))
+            if flop in muxes:
+                names = [name.lstrip("\\") for name in (flop, muxes[flop][0])]
+                mux_hops.append(f"chain {chain} flop {position}: {names[0]} behind scan multiplexer {names[1]}")
+        polarity[chain] = inversions % 2
         failures.extend(f"chain {chain}: {problem}" for problem in problems)
         inverted = "yes" if inversions % 2 else "no"
         print(f"{chain:<6} {expected['length']:>7} {len(flops):>7} {core:>6} {reg:>6} {lockups:>8} {inverted:>9}  "
               f"{'FAIL' if problems else 'PASS'}")
+
+    for hop in mux_hops:
+        print(hop)
 
     # The reset synchronizers and the unconnected spare flip-flops are the
     # two exceptions to full scan. Every other flop must be on a chain.
@@ -315,10 +370,12 @@ def main():
         failures.append(f"{len(unchained)} flops in no chain, e.g. {sorted(unchained)[0]}")
 
     # The simulation takes the flow's lengths, so it checks the report
-    # independently of this trace.
+    # independently of this trace. The polarity comes from the trace, and
+    # from the length alone on a chain that could not be traced.
     with open(arguments.plusargs, "w") as handle:
         for chain in range(CHAINS):
             handle.write(f"+chain_length_{chain}={report[chain]['length']}\n")
+            handle.write(f"+chain_inverted_{chain}={polarity.get(chain, report[chain]['length'] % 2)}\n")
 
     if arguments.order and not failures:
         with open(arguments.order, "w") as handle:

@@ -10,7 +10,10 @@ cd "$(dirname "$0")/.."
 database=build/umon/4_place.odb
 report=build/umon/reports/scan_chains.rpt
 reference=""
+register_map=""
 cut=""
+cut_mux=""
+break_mux=""
 break_capture=""
 off_chain=""
 seed=1
@@ -18,8 +21,9 @@ patterns=2
 out=""
 
 usage() {
-  echo "usage: $0 [--db ODB] [--report SCAN_REPORT] [--reference SYNTH_NETLIST] [--seed N] [--patterns N]" >&2
-  echo "       [--cut CHAIN:POSITION] [--break-capture INSTANCE] [--off-chain NAME] [--out DIR]" >&2
+  echo "usage: $0 [--db ODB] [--report SCAN_REPORT] [--reference SYNTH_NETLIST] [--map REGISTER_MAP] [--seed N]" >&2
+  echo "       [--patterns N] [--cut CHAIN:POSITION] [--cut-mux] [--break-capture INSTANCE] [--break-mux]" >&2
+  echo "       [--off-chain NAME] [--out DIR]" >&2
   exit 2
 }
 
@@ -28,10 +32,13 @@ while [ $# -gt 0 ]; do
     --db)            database=${2:?}; shift 2 ;;
     --report)        report=${2:?}; shift 2 ;;
     --reference)     reference=${2:?}; shift 2 ;;
+    --map)           register_map=${2:?}; shift 2 ;;
     --seed)          seed=${2:?}; shift 2 ;;
     --patterns)      patterns=${2:?}; shift 2 ;;
     --cut)           cut=${2:?}; shift 2 ;;
+    --cut-mux)       cut_mux=1; shift ;;
     --break-capture) break_capture=${2:?}; shift 2 ;;
+    --break-mux)     break_mux=1; shift ;;
     --off-chain)     off_chain=${2:?}; shift 2 ;;
     --out)           out=${2:?}; shift 2 ;;
     *)               usage ;;
@@ -42,7 +49,7 @@ if [ -z "$reference" ]; then
   reference=$(dirname "$database")/1_synth.v
 fi
 if [ -z "$out" ]; then
-  out=build/checks/scan_shift${cut:+_cut}${break_capture:+_break}${off_chain:+_off_chain}
+  out=build/checks/scan_shift${cut:+_cut}${cut_mux:+_cut_mux}${break_capture:+_break}${break_mux:+_break_mux}${off_chain:+_off_chain}
 fi
 
 fail() {
@@ -66,7 +73,8 @@ for group in AO INVBUF OA SEQ SIMPLE; do
   cell_models+=("$found")
 done
 cell_models+=("$models/empty.v")
-for file in "$database" "$report" "$reference" "${cell_models[@]}" tests/scan_shift_tb.sv tests/cell_delay.v \
+for file in "$database" "$report" "$reference" ${register_map:+"$register_map"} "${cell_models[@]}" \
+  tests/scan_shift_tb.sv tests/cell_delay.v \
   tests/scan_capture_tb.sv tests/scan_capture_cells.v tb/models/*.sv; do
   [ -f "$file" ] || fail "$file not found"
 done
@@ -78,7 +86,8 @@ rm -f "$out"/*.log "$out"/*.v "$out"/*.vvp "$out"/*.txt "$out"/plusargs
 # ------------------------------------------------------------------------------
 
 echo "netlist of $database -> $out/umon_scan.v"
-SCAN_DB=$database SCAN_NETLIST=$out/umon_scan.v SCAN_CUT=$cut SCAN_BREAK=$break_capture SCAN_OFF_CHAIN=$off_chain \
+SCAN_DB=$database SCAN_NETLIST=$out/umon_scan.v SCAN_CUT=$cut SCAN_CUT_MUX=$cut_mux SCAN_BREAK=$break_capture \
+  SCAN_BREAK_MUX=$break_mux SCAN_OFF_CHAIN=$off_chain \
   timeout 600 openroad -no_init -exit scripts/scan_shift.tcl > "$out/netlist.log" 2>&1 \
   || { tail -20 "$out/netlist.log"; fail "openroad could not write the netlist"; }
 grep -E "^(cut|break|off chain):" "$out/netlist.log" || true
@@ -114,7 +123,7 @@ cat "$out/trace.log"
 capture_status=0
 if [ -s "$out/order.txt" ]; then
   timeout 300 python3 scripts/scan_capture.py "$out/order.txt" "$out/umon_sim.v" "$reference" "$out" \
-    > "$out/capture_netlists.log" 2>&1 || capture_status=$?
+    ${register_map:+--map "$register_map"} > "$out/capture_netlists.log" 2>&1 || capture_status=$?
   cat "$out/capture_netlists.log"
 else
   echo "capture: no chain order from the trace"

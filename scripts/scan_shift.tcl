@@ -8,11 +8,80 @@ read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
+# Scan multiplexers
+# ------------------------------------------------------------------------------
+
+# Scan enable net back through buffers to the scan_en port
+proc scan_enable_net {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} { return 1 }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
+# A plain flop takes a chain through an AOI22 on its D pin when the other
+# pin of the chain's pair is a scan enable and the other pair is selected
+# by an inverter on that same enable. Returns the flop, or "" for any other
+# AOI22 input.
+proc scan_mux_flop {iterm} {
+  set mux [$iterm getInst]
+  if {![string match AOI22* [[$mux getMaster] getName]]} { return "" }
+  set partners {A1 A2 A2 A1 B1 B2 B2 B1}
+  set pin [[$iterm getMTerm] getName]
+  if {![dict exists $partners $pin]} { return "" }
+  set enable [[$mux findITerm [dict get $partners $pin]] getNet]
+  if {$enable eq "NULL" || ![scan_enable_net $enable]} { return "" }
+  set selected 0
+  foreach other [expr {[string match A* $pin] ? {B1 B2} : {A1 A2}}] {
+    set net [[$mux findITerm $other] getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inverter [$driver getInst]
+    if {![string match INV* [[$inverter getMaster] getName]]} continue
+    set input [[$inverter findITerm A] getNet]
+    if {$input ne "NULL" && [$input getName] eq [$enable getName]} { incr selected }
+  }
+  if {$selected != 1} { return "" }
+  set output [[$mux findITerm Y] getNet]
+  if {$output eq "NULL"} { return "" }
+  set flops {}
+  foreach load [$output getITerms] {
+    set inst [$load getInst]
+    if {[string match DFFHQN* [[$inst getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
+      lappend flops $inst
+    }
+  }
+  return [expr {[llength $flops] == 1 ? [lindex $flops 0] : ""}]
+}
+
+# Chain input of the first scan multiplexer
+proc first_scan_mux {block} {
+  foreach inst [$block getInsts] {
+    if {![string match AOI22* [[$inst getMaster] getName]]} continue
+    foreach pin {A1 A2 B1 B2} {
+      set iterm [$inst findITerm $pin]
+      if {[$iterm getNet] ne "NULL" && [scan_mux_flop $iterm] ne ""} { return $iterm }
+    }
+  }
+  error "no scan multiplexer in the design"
+}
+
+# ------------------------------------------------------------------------------
 # Deliberate cut
 # ------------------------------------------------------------------------------
 
 # The next scan input or lockup latch on a net, also behind the input,
-# hold and repair buffers and inverters that the flow puts in a chain
+# hold and repair buffers and inverters that the flow puts in a chain. A
+# scan multiplexer's chain input counts as the scan input of its flop.
 proc next_scan_pin {start} {
   set found {}
   set nets [list $start]
@@ -24,6 +93,7 @@ proc next_scan_pin {start} {
         set pin    [[$iterm getMTerm] getName]
         if {[string match SDF* $master] && $pin eq "SI"} { lappend found $iterm }
         if {[string match DLL* $master] && $pin eq "D"} { lappend found $iterm }
+        if {[string match AOI22* $master] && [scan_mux_flop $iterm] ne ""} { lappend found $iterm }
         if {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
           set output [[$iterm getInst] findITerm Y]
           if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend following [$output getNet] }
@@ -49,6 +119,9 @@ if {[info exists ::env(SCAN_CUT)] && $::env(SCAN_CUT) ne ""} {
     set next [next_scan_pin $net]
     if {$next eq ""} { error "chain $chain ends before position $position" }
     set inst [$next getInst]
+    if {[string match AOI22* [[$inst getMaster] getName]]} {
+      set inst [scan_mux_flop $next]
+    }
     if {[string match DLL* [[$inst getMaster] getName]]} {
       set net [[$inst findITerm Q] getNet]
       incr step -1
@@ -59,6 +132,22 @@ if {[info exists ::env(SCAN_CUT)] && $::env(SCAN_CUT) ne ""} {
   }
   puts "cut: scan input of [[$target getInst] getName] (chain $chain, flop $position) left open"
   $target disconnect
+}
+
+# SCAN_CUT_MUX=1 moves the chain input of the first scan multiplexer to a
+# new tie-low cell, so the check can be seen to fail on a multiplexer hop.
+if {[info exists ::env(SCAN_CUT_MUX)] && $::env(SCAN_CUT_MUX) ne ""} {
+  set target [first_scan_mux $block]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] scan_cut_mux_tie]
+  set low [odb::dbNet_create $block scan_cut_mux_low]
+  [$tie findITerm L] connect $low
+  set chain_net [[$target getNet] getName]
+  # Spare cells are marked dont_touch, which only this session clears.
+  [$target getInst] setDoNotTouch 0
+  $target disconnect
+  $target connect $low
+  puts "cut: chain input [[$target getInst] getName]/[[$target getMTerm] getName] ($chain_net) of the scan multiplexer\
+ of [[scan_mux_flop $target] getName] tied low"
 }
 
 # ------------------------------------------------------------------------------
@@ -83,6 +172,32 @@ if {[info exists ::env(SCAN_BREAK)] && $::env(SCAN_BREAK) ne ""} {
   $data disconnect
   $data connect $low
   puts "break: functional input of $::env(SCAN_BREAK) tied low"
+}
+
+# SCAN_BREAK_MUX=1 moves the functional input of the first scan multiplexer
+# onto its chain input, so the flop captures the chain in both modes. Shift
+# and the trace are not affected, and the capture test must fail.
+if {[info exists ::env(SCAN_BREAK_MUX)] && $::env(SCAN_BREAK_MUX) ne ""} {
+  set chain_input [first_scan_mux $block]
+  set mux [$chain_input getInst]
+  set pin [[$chain_input getMTerm] getName]
+  set enable [[$mux findITerm [dict get {A1 A2 A2 A1 B1 B2 B2 B1} $pin]] getNet]
+  set functional {}
+  foreach other [expr {[string match A* $pin] ? {B1 B2} : {A1 A2}}] {
+    set driver [[[$mux findITerm $other] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match INV* [[[$driver getInst] getMaster] getName]]
+        && [[[[$driver getInst] findITerm A] getNet] getName] eq [$enable getName]} continue
+    lappend functional [$mux findITerm $other]
+  }
+  if {[llength $functional] != 1} { error "no single functional input on [$mux getName]" }
+  set functional [lindex $functional 0]
+  set chain_net [$chain_input getNet]
+  set function_net [[$functional getNet] getName]
+  $mux setDoNotTouch 0
+  $functional disconnect
+  $functional connect $chain_net
+  puts "break: functional input [$mux getName]/[[$functional getMTerm] getName] ($function_net) of the scan\
+ multiplexer of [[scan_mux_flop $chain_input] getName] moved to its chain input ([$chain_net getName])"
 }
 
 # ------------------------------------------------------------------------------

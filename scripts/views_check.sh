@@ -45,8 +45,9 @@ for tool in openroad sta python3 timeout; do
   command -v "$tool" >/dev/null || fail "$tool not found"
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-netlist=$build/7_final.v
-spef=$build/7_final.spef
+# FINAL_STEM=8_final checks the views against the release 1.2 layout.
+netlist=$build/${FINAL_STEM:-7_final}.v
+spef=$build/${FINAL_STEM:-7_final}.spef
 for file in "$netlist" "$spef" "$views/umon.lef" "$views/umon_pins.csv"; do
   [ -s "$file" ] || fail "$file not found"
 done

@@ -152,6 +152,8 @@ module scan_capture_tb;
   int          offset [CHAINS];
   logic        inward [MAX_FLOPS];
   logic        outward [MAX_FLOPS];
+  logic        behind_mux [MAX_FLOPS];
+  logic        shift_value [MAX_FLOPS];
   string       flop_name [MAX_FLOPS];
   logic        shifted [CHAINS][MAX_SHIFTS];
   logic        observed [CHAINS][MAX_SHIFTS];
@@ -163,6 +165,7 @@ module scan_capture_tb;
     int    position;
     int    in_parity;
     int    out_parity;
+    int    mux;
     string name;
 
     flops = 0;
@@ -171,13 +174,14 @@ module scan_capture_tb;
       $display("SCAN CAPTURE FAIL: cannot open %s", path);
       $finish;
     end
-    while ($fscanf(handle, "%d %d %d %d %s\n", chain, position, in_parity, out_parity, name) == 5) begin
+    while ($fscanf(handle, "%d %d %d %d %d %s\n", chain, position, in_parity, out_parity, mux, name) == 6) begin
       if (chain < 0 || chain >= CHAINS || flops >= MAX_FLOPS || position != flops - offset[chain] + 1) begin
         $display("SCAN CAPTURE FAIL: map row %0d (chain %0d, flop %0d) out of order", flops + 1, chain, position);
         $finish;
       end
       inward[flops] = in_parity[0];
       outward[flops] = out_parity[0];
+      behind_mux[flops] = mux[0];
       flop_name[flops] = name;
       flops++;
     end
@@ -215,6 +219,11 @@ module scan_capture_tb;
     int changed;
     int output_mismatches;
     int macro_mismatches;
+    int mux_flops;
+    int mux_compared;
+    int mux_told_apart;
+    int mux_untested;
+    int mux_told [MAX_FLOPS];
     string map;
 
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -253,6 +262,11 @@ module scan_capture_tb;
       $display("SCAN CAPTURE FAIL: map has %0d flops, chains have %0d", flops, total);
       $finish;
     end
+    mux_flops = 0;
+    for (int i = 0; i < total; i++) begin
+      mux_flops += behind_mux[i];
+      mux_told[i] = 0;
+    end
     source = 32'hC2B2_AE35 ^ (seed * 32'h27D4_EB2F);
     source = (source == 0) ? 1 : source;
 
@@ -266,6 +280,8 @@ module scan_capture_tb;
     changed = 0;
     output_mismatches = 0;
     macro_mismatches = 0;
+    mux_compared = 0;
+    mux_told_apart = 0;
     for (int p = 0; p <= patterns; p++) begin
 
       // Shift in pattern p, and out the capture of pattern p - 1
@@ -293,6 +309,13 @@ module scan_capture_tb;
             end
             changed += (captured[index] !== loaded[index]);
             chain_compared[c]++;
+            if (behind_mux[index]) begin
+              mux_compared++;
+              if (captured[index] !== shift_value[index]) begin
+                mux_told_apart++;
+                mux_told[index]++;
+              end
+            end
             if (observed[c][k] !== expected) begin
               if (chain_mismatches[c] < 4) begin
                 $display("  pattern %0d chain %0d flop %0d %s: unloaded %b, reference %b", p - 1, c,
@@ -312,6 +335,15 @@ module scan_capture_tb;
       for (int c = 0; c < CHAINS; c++) begin
         for (int i = 1; i <= length[c]; i++) begin
           loaded[offset[c] + i - 1] = shifted[c][longest - i] ^ inward[offset[c] + i - 1];
+        end
+      end
+
+      // The value each flop would take if the capture edge shifted instead,
+      // which a scan multiplexer stuck in shift would capture. A capture
+      // tests the multiplexer only where it differs from the reference.
+      for (int c = 0; c < CHAINS; c++) begin
+        for (int i = 1; i <= length[c]; i++) begin
+          shift_value[offset[c] + i - 1] = shifted[c][longest - i + ((i == 1) ? 0 : 1)] ^ inward[offset[c] + i - 1];
         end
       end
       for (int w = 0; w < INPUT_BITS; w += 32) begin
@@ -383,11 +415,24 @@ module scan_capture_tb;
     $display("reference flops changed by the capture edge: %0d of %0d", changed, patterns * total);
     $display("reference flops unknown after capture: %0d", reference_unknown);
 
-    if (failed == 0 && output_mismatches == 0 && macro_mismatches == 0 && reference_unknown == 0) begin
+    // Every flop behind a scan multiplexer must have captured at least once
+    // a functional value that differs from its chain input.
+    mux_untested = 0;
+    for (int i = 0; i < total; i++) begin
+      if (behind_mux[i] && mux_told[i] == 0) begin
+        $display("  %s behind a scan multiplexer: functional value never differs from the chain input", flop_name[i]);
+        mux_untested++;
+      end
+    end
+    $display("scan multiplexer flops: %0d, %0d captures compared, %0d differ from the chain input, %0d untested",
+             mux_flops, mux_compared, mux_told_apart, mux_untested);
+
+    if (failed == 0 && output_mismatches == 0 && macro_mismatches == 0 && reference_unknown == 0 &&
+        mux_untested == 0) begin
       $display("SCAN CAPTURE PASS: %0d flops, %0d patterns at %0.1f ns", total, patterns, PERIOD_NS);
     end else begin
-      $display("SCAN CAPTURE FAIL: %0d chains, %0d outputs, %0d macros, %0d unknown", failed, output_mismatches,
-               macro_mismatches, reference_unknown);
+      $display("SCAN CAPTURE FAIL: %0d chains, %0d outputs, %0d macros, %0d unknown, %0d multiplexers untested",
+               failed, output_mismatches, macro_mismatches, reference_unknown, mux_untested);
     end
     $finish;
   end

@@ -88,6 +88,7 @@ module scan_shift_tb;
   endfunction
 
   int          length [CHAINS];
+  logic        inverted [CHAINS];
   logic        pattern [CHAINS][MAX_SHIFTS];
   logic        observed [CHAINS][MAX_SHIFTS];
   logic [31:0] state [CHAINS];
@@ -113,6 +114,11 @@ module scan_shift_tb;
         $finish;
       end
       length[c] = value;
+      if (!$value$plusargs($sformatf("chain_inverted_%0d=%%d", c), value) || value < 0 || value > 1) begin
+        $display("SCAN SHIFT FAIL: no polarity for chain %0d", c);
+        $finish;
+      end
+      inverted[c] = value[0];
       longest = (length[c] > longest) ? length[c] : longest;
       state[c] = 32'h9E37_79B9 ^ (seed * 32'h0100_0193) ^ (c * 32'h85EB_CA6B);
       if (state[c] == 0) begin
@@ -141,9 +147,10 @@ module scan_shift_tb;
       end
     end
 
-    // A chain of L flops shows the bit of shift k after shift k + L - 1,
-    // inverted when L is odd, because SDFH has only QN. The flops start
-    // unknown, so the first known bit also marks the length.
+    // A chain of L flops shows the bit of shift k after shift k + L - 1.
+    // Each SDFH inverts because it has only QN, while a plain flop behind
+    // a scan multiplexer does not, so the polarity comes from the trace.
+    // The flops start unknown, so the first known bit also marks the length.
     failed = 0;
     $display("%-6s %7s %9s %12s %9s %11s  %s", "chain", "length", "inverted", "first known", "compared",
              "mismatches", "result");
@@ -153,7 +160,7 @@ module scan_shift_tb;
       int   mismatches;
       logic invert;
 
-      invert = length[c] % 2;
+      invert = inverted[c];
       first_known = -1;
       compared = 0;
       mismatches = 0;
