@@ -265,10 +265,18 @@ $(BUILD_DIR)/r12_route.sha256: $(BUILD_DIR)/8_patch.odb FORCE
 $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/r12_route.sha256
 	@echo "openroad -python flow/r12_route.py prepare -> $(LOGS)/r12_prepare.log"
 	@$(OPENROAD) -python -no_init -exit flow/r12_route.py prepare > $(LOGS)/r12_prepare.log 2>&1 || { grep -v "memory leak" $(LOGS)/r12_prepare.log | tail -20; exit 1; }
-	$(call run_openroad,flow/r12_route.tcl,r12_route)
+	@rm -f $(BUILD_DIR)/r12_keepouts.txt
+	@for round in 1 2 3 4; do \
+	  echo "openroad flow/r12_route.tcl (round $$round) -> $(LOGS)/r12_route_$$round.log"; \
+	  $(OPENROAD) -no_init -exit flow/r12_route.tcl > $(LOGS)/r12_route_$$round.log 2>&1 || { tail -20 $(LOGS)/r12_route_$$round.log; exit 1; }; \
+	  $(OPENROAD) -python -no_init -exit flow/r12_route.py check > $(LOGS)/r12_check_$$round.log 2>&1; status=$$?; \
+	  grep -h "^r12 route: [0-9]* corner" $(LOGS)/r12_check_$$round.log; \
+	  [ $$status -eq 0 ] && exit 0; \
+	  [ $$status -eq 3 ] || { grep -v "memory leak" $(LOGS)/r12_check_$$round.log | tail -20; exit 1; }; \
+	done; echo "r12 route: corner spacing misses left after 4 rounds" >&2; exit 1
 	@echo "openroad -python flow/r12_route.py splice -> $(LOGS)/r12_splice.log"
 	@$(OPENROAD) -python -no_init -exit flow/r12_route.py splice > $(LOGS)/r12_splice.log 2>&1 || { grep -v "memory leak" $(LOGS)/r12_splice.log | tail -20; exit 1; }
-	@grep -h "^r12 route" $(LOGS)/r12_prepare.log $(LOGS)/r12_route.log $(LOGS)/r12_splice.log
+	@grep -h "^r12 route" $(LOGS)/r12_prepare.log $(LOGS)/r12_splice.log
 
 $(BUILD_DIR)/r12_final.sha256: $(BUILD_DIR)/8_route.odb FORCE
 	$(call digest,$< flow/r12_final.tcl $(SETTINGS))

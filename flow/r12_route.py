@@ -46,8 +46,8 @@ with open(os.path.join(build_dir, "r12_route_plan.txt")) as handle:
 print(f"r12 route: {len(plan)} nets in the plan")
 
 step = sys.argv[1] if len(sys.argv) > 1 else ""
-if step not in ("prepare", "splice"):
-    fail("give the step: prepare or splice")
+if step not in ("prepare", "check", "splice"):
+    fail("give the step: prepare, check or splice")
 
 
 # ------------------------------------------------------------------------------
@@ -159,6 +159,126 @@ def copy_wire(source, target_net, append, patched, tech):
             fail(f"opcode {opcode} on the new wire of {target_net.getName()}")
     encoder.end()
 
+
+# ------------------------------------------------------------------------------
+# Corner spacing against the held wires
+# ------------------------------------------------------------------------------
+
+# The router holds the special wiring to the width and end rules but not to
+# the convex corner spacing of M2 and M3 (20 nm) and M4 and M5 (40 nm), so
+# the new wires are checked against it here. Each miss becomes a keep-out
+# box over the held corner for the next route.
+CORNER_SPACING = {"M2": 20, "M3": 20, "M4": 40, "M5": 40}
+
+
+# Metal boxes of a shape on the checked layers, via enclosures included
+def metal_boxes(item):
+    if item[1] is None:
+        name = item[0].getName()
+        return [(name, tuple(item[3:7]))] if name in CORNER_SPACING else []
+    via, x, y = item[0], item[1], item[2]
+    boxes = []
+    for box in via.getBoxes():
+        layer = box.getTechLayer()
+        if layer is not None and layer.getName() in CORNER_SPACING:
+            boxes.append((layer.getName(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())))
+    return boxes
+
+
+def corner_misses(block):
+    new = {}
+    held = {}
+    for net in block.getNets():
+        name = net.getName()
+        owner = name[:-len("_kept")] if name.endswith("_kept") and name[:-len("_kept")] in plan else name
+        if name in plan:
+            for item in wire_shapes(net.getWire()):
+                for layer, box in metal_boxes(item):
+                    new.setdefault(layer, []).append((owner, box))
+        elif net.isSpecial():
+            for swire in net.getSWires():
+                for box in swire.getWires():
+                    if box.isVia():
+                        x, y = box.getViaXY()
+                        via = box.getTechVia()
+                        item = (via if via is not None else box.getBlockVia(), x, y)
+                    else:
+                        item = (box.getTechLayer(), None, None, box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                    for layer, rect in metal_boxes(item):
+                        held.setdefault(layer, []).append((owner, rect))
+    dbu_nm = block.getDefUnits() / 1000.0
+    cell = int(1000 * dbu_nm)
+
+    # Shapes by layer in buckets of 1 um, for the neighbours of a box
+    buckets = {}
+    for layer in CORNER_SPACING:
+        grid = {}
+        for entry in held.get(layer, []) + new.get(layer, []):
+            x0, y0, x1, y1 = entry[1]
+            for gx in range(x0 // cell, x1 // cell + 1):
+                for gy in range(y0 // cell, y1 // cell + 1):
+                    grid.setdefault((gx, gy), []).append(entry)
+        buckets[layer] = grid
+
+    def near(layer, box, reach):
+        x0, y0, x1, y1 = box
+        found = {}
+        for gx in range((x0 - reach) // cell, (x1 + reach) // cell + 1):
+            for gy in range((y0 - reach) // cell, (y1 + reach) // cell + 1):
+                for entry in buckets[layer].get((gx, gy), []):
+                    found[id(entry)] = entry
+        return found.values()
+
+    # A corner is convex when no shape of its own net covers the points
+    # just outside it.
+    def convex(layer, point, signs, owner):
+        x, y = point
+        sx, sy = signs
+        probes = ((x + sx, y), (x, y + sy), (x + sx, y + sy))
+        for other, (x0, y0, x1, y1) in near(layer, (x, y, x, y), 1):
+            if other != owner:
+                continue
+            if any(x0 <= px <= x1 and y0 <= py <= y1 for px, py in probes):
+                return False
+        return True
+
+    misses = []
+    for layer, shapes in new.items():
+        limit = CORNER_SPACING[layer] * dbu_nm
+        reach = int(limit) + 1
+        for owner, box in shapes:
+            ax0, ay0, ax1, ay1 = box
+            for other, (bx0, by0, bx1, by1) in near(layer, box, reach):
+                if other == owner:
+                    continue
+                dx = max(bx0 - ax1, ax0 - bx1)
+                dy = max(by0 - ay1, ay0 - by1)
+                if dx < 0 or dy < 0 or (dx == 0 and dy == 0) or dx * dx + dy * dy >= limit * limit:
+                    continue
+                sx = 1 if bx0 >= ax1 else -1
+                sy = 1 if by0 >= ay1 else -1
+                corner_a = (ax1 if sx > 0 else ax0, ay1 if sy > 0 else ay0)
+                corner_b = (bx0 if sx > 0 else bx1, by0 if sy > 0 else by1)
+                if not convex(layer, corner_a, (sx, sy), owner) or not convex(layer, corner_b, (-sx, -sy), other):
+                    continue
+                misses.append((layer, owner, other, corner_b))
+    return misses
+
+
+if step == "check":
+    routed_db = odb.dbDatabase.create()
+    odb.read_db(routed_db, f"{build_dir}/r12_scratch_routed.odb")
+    routed = routed_db.getChip().getBlock()
+    misses = corner_misses(routed)
+    dbu = routed.getDefUnits()
+    keepouts = f"{build_dir}/r12_keepouts.txt"
+    with open(keepouts, "a") as handle:
+        for layer, owner, other, (x, y) in misses:
+            half = CORNER_SPACING[layer] * dbu // 1000
+            print(f"r12 route: corner spacing on {layer}: {owner} and {other} at {x / dbu:.3f} {y / dbu:.3f} um")
+            handle.write(f"{layer} {x - half} {y - half} {x + half} {y + half}\n")
+    print(f"r12 route: {len(misses)} corner spacing misses against held wires")
+    sys.exit(3 if misses else 0)
 
 if step == "splice":
     routed_db = odb.dbDatabase.create()

@@ -13,6 +13,21 @@ set reports $build_dir/reports
 
 # Every other net is fixed special wiring here, so only the changed nets
 # are routed, and only below the kept layers.
+# Keep-outs over held corners that an earlier route came too close to
+set keepouts $build_dir/r12_keepouts.txt
+set keepout_count 0
+if {[file exists $keepouts]} {
+  set tech [[ord::get_db] getTech]
+  set handle [open $keepouts]
+  while {[gets $handle line] >= 0} {
+    lassign $line layer x0 y0 x1 y1
+    odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    incr keepout_count
+  }
+  close $handle
+}
+puts "r12 route: $keepout_count corner keep-outs"
+
 set_routing_layers -signal M2-M5 -clock M2-M5
 global_route -congestion_report_file $reports/r12_route_congestion.rpt
 
