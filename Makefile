@@ -289,6 +289,16 @@ $(BUILD_DIR)/8_final.odb: $(BUILD_DIR)/r12_final.sha256
 	  > $(LOGS)/r12_guard.log 2>&1 || { tail -20 $(LOGS)/r12_guard.log; exit 1; }
 	@grep -E "^(cells_|nets_changed|GUARD)" $(LOGS)/r12_guard.log
 
+# Timing of the spare paths in each mode, for the run record; sign-off
+# judges the layout.
+.PHONY: r12-timing
+r12-timing: $(BUILD_DIR)/8_final.odb
+	@for mode in $(MODES); do \
+	  R12_MODE=$$mode $(OPENROAD) -no_init -exit flow/r12_timing.tcl > $(LOGS)/r12_timing_$$mode.log 2>&1 \
+	    || { tail -20 $(LOGS)/r12_timing_$$mode.log; exit 1; }; \
+	  grep -A4 "^r12 timing" $(LOGS)/r12_timing_$$mode.log; \
+	done
+
 # The base rebuild against the release 1.0 layout checksums, with the
 # extraction date fixed as the hand-off set writes it
 # BASE_STEM=7_final compares the changed layout instead, which must differ.

@@ -194,8 +194,8 @@ set rdata12_old [[$rdata12_reg findITerm D] getNet]
 # ------------------------------------------------------------------------------
 
 # Group 06 lies beside the write registers and MASK_HOLD, group 09 beside
-# the read data registers. Groups 07 and 17, within 40 um of the register
-# block, stay whole for the next change.
+# the read data registers. Groups 07, 08, 10 and 17, within 40 um of the
+# register block, stay whole for the next change and for hold repair.
 set write_group 06
 set read_group  09
 

@@ -124,7 +124,7 @@ set_output_delay {*}$core_outside -min 0   $mask_outputs
 # AXI4-Lite, south edge
 # ----------------------------------------------------------------------------
 
-set axi_outside [list -clock reg_clk -reference_pin [get_pins {u_reg_rst_sync.u_first/CLK}]]
+set axi_outside [list -clock reg_clk -reference_pin [get_pins {u_regs.write_data[17]_reg/CLK}]]
 set_input_delay  {*}$axi_outside -max 1000 $axi_inputs
 set_input_delay  {*}$axi_outside -min 0    $axi_inputs
 set_output_delay {*}$axi_outside -max 1000 $axi_outputs
