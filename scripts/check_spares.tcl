@@ -123,6 +123,8 @@ switch -- $fault {
     $buffer setLocation {*}[$tie getLocation]
     $buffer setPlacementStatus PLACED
     set behind [odb::dbNet_create $block [$low getName]_buffered]
+    set keep_low [$low isDoNotTouch]
+    $low setDoNotTouch 0
     set loads 0
     foreach iterm [$low getITerms] {
       if {[$iterm isOutputSignal]} continue
@@ -136,6 +138,7 @@ switch -- $fault {
     }
     [$buffer findITerm A] connect $low
     [$buffer findITerm Y] connect $behind
+    $low setDoNotTouch $keep_low
     $tie setDoNotTouch 1
     puts "break: tie_buffer (BUFx2) between spare_00_tie and its $loads loads"
   }

@@ -19,6 +19,9 @@ rm -rf "$out"
 mkdir -p "$out"
 cp -r $folders "$out"/
 
+# Backups that a patch of the sources left behind are no sources.
+find "$out" \( -name '*.orig' -o -name '*.rej' \) -delete
+
 for patch in $patches; do
   [ -s "$patch" ] || { echo "r12_sources: $patch not found" >&2; exit 1; }
   patch --quiet --no-backup-if-mismatch -p1 -d "$out" < "$patch" \
