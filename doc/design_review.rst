@@ -168,3 +168,52 @@ E5     Spare flip-flops broke the scan checks and the  Medium    Spare flip-flop
        flip-flop outside the chains                              synchronizers, in the specification, every      the release 1.1 layout and fail on a
                                                                  scan check and the scan description             functional flip-flop left off a chain
 =====  ==============================================  ========  ==============================================  ==========================================
+
+5 Release 1.2 plan review
+=========================
+
+Release 1.1 was read as it had landed, and the plan of release 1.2
+(MASK_IGN, IGN_CLR and REV, made in metal alone on the release 1.1 layout)
+was read against the requirements and the released design before the
+change was made. Findings L8 to L12 concern release 1.1, and M1 to M3 the
+plan. The findings are listed below, and each fix is in release 1.2.
+
+=====  ==============================================  ========  ==============================================  ==========================================
+ID     Failing case                                    Severity  Fix                                             Test or run
+=====  ==============================================  ========  ==============================================  ==========================================
+L8     The spare stage's guard against moved start     Medium    A bad input on which a start cell is moved by   ``scripts/spare_guard_bad.sh``: the guard
+       cells had never failed, so a guard that passed            the legalization before the guard, kept with    stops on the moved cell (SPARE GUARD PASS)
+       everything would have gone unseen                         the other bad inputs. The stage must stop on    and stays quiet on the clean start
+                                                                 it
+L9     The spares' tie cells and tie nets were open    Medium    Every spare, its tie cell and its tie net are   spare check with a buffered tie net fails.
+       to repair, so a later repair could buffer a               dont_touch in each stage after the spares,      ``flow/r12_final.tcl`` sets dont_touch on
+       tie net                                                   except the pins that a change rewires           all 476 spares and their tie nets, and the
+                                                                                                                 spare check passes on m01
+L10    The spare flip-flops are DFFHQNx1, while the    Medium    A multiplexer of spare gates in front of the    scan shift and capture pass with
+       scan cell is SDFHx1, so a spare put to use                used flop puts it on a chain. The spare mix of  ``spare_06_dff4`` on chain 3 (m01), and
+       would be a flip-flop on no chain                          a later change that may place cells holds scan  fail on a cut multiplexer input and a
+                                                                 flip-flops                                      broken multiplexer
+L11    The gate-level mask run sent no samples, so it  Low       The release 1.2 gate-level run drives samples,  ``scripts/gatesim_r12.sh``: 111 checks
+       saw the hold against an all-ones allocation               so that one allocation of other values          pass on m01, and the run fails on a
+       only, which a missing hold gives as well                  completes with the hold set and one without     netlist with the hold term cut
+L12    Release 1.1 changed ``rtl/`` and ``tb/`` in     Medium    Release 1.1 stays as it landed, since its base  b08: the release 1.2 layout rebuilt from a
+       place, kept the release 1.0 files under                   files rebuild r15 byte for byte. Release 1.2    clean checkout, with ``rtl/`` and ``tb/``
+       ``base/`` and turned the one sign-off                     keeps its changes as patches in ``eco/`` with   unchanged from release 1.1
+       configuration into the ECO's, against the ECO             a configuration of its own, and
+       rule of the requirements                                  ``signoff/umon.toml`` stays release 1.1's
+M1     The new flip-flop's clock could not join a      High      The clock pin joins by a short stub below M6    m01, with ``spare_06_dff4/CLK`` tapped
+       register clock leaf by routing the leaf again,            from the pin of a sink on the same leaf, and    from ``u_regs.class_enable[12]_reg/CLK``.
+       since the leaf's wire on M6 and M7 is kept                the leaf wire is kept. Every other touched net  ``[frozen]`` with V5 to V9 passes (13 of
+                                                                 with wire on M6 or M7 is tapped the same way    13). Target script: leaf 410.7 ps,
+                                                                                                                 register clock 411.2 ps at the latest sink
+                                                                                                                 and 408.8 ps at the port registers
+M2     A CTRL write that set MASK_HOLD also cleared    Medium    CTRL bit 2, IGN_CLR, is the only clear of the   bench test ignore_clear and the gate-level
+       MASK_IGN, so firmware that set the hold after             flag besides the resets                         run: an ignored MASK write, CTRL = 0x2,
+       an ignored write lost the flag                                                                            STATUS read expecting 1, CTRL = 0x6,
+                                                                                                                 STATUS read expecting 0
+M3     The plan left REV without terms for later       Medium    REV reads 1, and a later change adds a spare    REV bit 12 from group 09. The spare table
+       changes and took spares near the register                 term for each bit that turns to 1. Spare use    after m01 leaves 4 whole groups in reserve
+       block without a budget, so the next change                is planned group by group, and one whole group  (spare check with a 40 um reserve, seen
+       could find none left there                                within 40 um of the register block stays        failing with none), and ``equiv`` passes
+                                                                 unused                                          on m01 (s11)
+=====  ==============================================  ========  ==============================================  ==========================================

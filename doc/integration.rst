@@ -12,12 +12,16 @@ Bussum-UMON integration notes
 
 Bussum-UMON is delivered as one flat hard macro, ``umon``, with a die of
 313.20 x 211.68 um. The chip carries four instances, one for each core
-cluster. This note describes release 1.1: the layout of run e01, which is
-the release 1.0 layout (run r15) with the firmware-pinned way masks added
-as an ECO and spare cells placed for later metal-only fixes. The outline,
-the pins and every cell of r15 are where they were. Every figure names the
-run that produced it. Sign-off runs s06 and s08 were made on the r15
-layout, s09 and s10 on e01. Section 1.5 lists what changed for the chip.
+cluster. This note describes release 1.2: the layout of run m01, which is
+the release 1.1 layout (run e01) with STATUS.MASK_IGN, CTRL.IGN_CLR and
+STATUS.REV added in metal alone from its spare cells. Release 1.1 is the
+release 1.0 layout (run r15) with the firmware-pinned way masks added as an
+ECO and spare cells placed for later metal-only fixes. The outline, the
+pins and every cell of r15 are where they were, and m01 keeps every cell
+of e01 and its wiring from V5 up. Every figure names the run that produced
+it. Sign-off runs s06 and s08 were made on the r15 layout, s09 and s10 on
+e01, s12 and s13 on m01. Sections 1.5 and 1.6 list what changed for the
+chip in releases 1.1 and 1.2.
 
 1.1 Views
 ---------
@@ -47,7 +51,9 @@ File                         Contents
                              shift, capture and setup procedures
 ``umon_pins.csv``            Pin table: edge, layer, order, centre and size of
                              every signal pin
-``umon_spares.csv``          Spare cells: name, cell, group and place of each
+``umon_spares.csv``          Spare cells: name, cell, group and place of each,
+                             and the use and function of each spare put to
+                             work
 ``manifest.txt``             Run, commit and tree state of the set, and the
                              SHA-256 and size in bytes of every file of the
                              set, the three layout files included
@@ -164,6 +170,55 @@ Scan description           The two new registers are on chains 4 and 5, which
 Timing at the block pins   Setup +33.8 ps, hold +8.7 ps (s09), against
                            +36.9 ps and +8.7 ps in release 1.0.1
 Power and IR drop          121.37 mW and 1.69% (s09), as before
+=========================  ==================================================
+
+1.6 Changes in release 1.2
+--------------------------
+
+Release 1.2 is a metal-only change. The changes that a chip team sees are
+listed below.
+
+=========================  ==================================================
+Item                       Change
+=========================  ==================================================
+Register map               STATUS bit 4 is ``MASK_IGN``, set when a MASK
+                           write is ignored because ``MASK_HOLD`` is 0, and
+                           CTRL bit 2 is ``IGN_CLR``, which clears it when
+                           written as 1 with byte strobe 0 and reads as 0.
+                           Both resets clear the flag. STATUS bits 15:12,
+                           ``REV``, read 1, so firmware can tell this layout
+                           from releases 1.0 and 1.1, which read 0
+                           (*Bussum-UMON ports and registers*, sections 1.2,
+                           4.3 and 4.6). A check that expects STATUS bits
+                           15:4 to read 0 no longer holds
+Pins and outline           Unchanged. ``umon.lef`` and ``umon_pins.csv``
+                           equal release 1.1's byte for byte
+Liberty views              Rewritten from m01 by the method of section 1.2.
+                           The views check passes on both sides in all 7
+                           views, worst optimism 0.3 ps (views check
+                           of m01)
+Constraints                The register clock's port budgets count from
+                           ``u_regs.write_data[17]_reg/CLK``, now the
+                           register nearest the mean register clock
+                           arrival, in place of
+                           ``u_reg_rst_sync.u_first/CLK``
+Scan description           The ``MASK_IGN`` flip-flop, ``spare_06_dff4``, is
+                           a spare DFFHQNx1 without a scan input. It sits on
+                           chain 3 between ``u_regs.class_enable[15]_reg``
+                           and ``u_regs.class_enable[12]_reg`` behind a scan
+                           multiplexer of spare gates, and the hop through
+                           it does not invert. Chain 3 holds 551 flip-flops
+                           and still delivers its pattern true. The STIL
+                           gives the cell and the new polarity of the cells
+                           after it, and lists the other 139 spare
+                           flip-flops outside the chains
+Spare cell table           Two more columns, the use (``release 1.2``) and
+                           the function of each of the 18 spares put to
+                           work
+Timing at the block pins   Setup +36.7 ps, hold
+                           +8.7 ps (s12), against +33.8 ps
+                           and +8.7 ps in release 1.1
+Power and IR drop          121.37 mW and 1.69% (s12)
 =========================  ==================================================
 
 2 Placement

@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. release_notes.rst
-.. Releases 1.0, 1.0.1 and 1.1 of the umon block
+.. Releases 1.0 to 1.2 of the umon block
 .. ===========================================================================
 
 ==============================
@@ -273,3 +273,170 @@ The items of section 5 stand. In addition:
   the registers behind the clock gates untimed, since the base must equal
   release 1.0. The ECO's timing rounds time them.
 
+8 Release 1.2
+=============
+
+8.1 Changes
+-----------
+
+Release 1.2 adds STATUS.MASK_IGN, CTRL.IGN_CLR and STATUS.REV, made in metal
+alone on the release 1.1 layout (run e01). The change record is
+*Bussum-UMON ports and registers*, section 1.2, and the RTL freeze is
+lifted for this change alone. The base is e01, rebuilt from the release 1.0
+and 1.1 sources and flows, and it must equal the release 1.1 checksums
+before the change is made. ``rtl/``, ``tb/``, the constraints and the flow
+stages that build the layouts of releases 1.0 and 1.1 are unchanged. The
+changes are listed below.
+
+=============================  ==================================================
+Item                           Change
+=============================  ==================================================
+Registers                      STATUS bit 4 ``MASK_IGN`` (sticky, set by a MASK
+                               write performed with ``MASK_HOLD`` at 0, cleared
+                               by both resets), CTRL bit 2 ``IGN_CLR`` (write 1
+                               with byte strobe 0 to clear the flag, reads 0),
+                               STATUS bits 15:12 ``REV`` = 1
+RTL, model and bench           Patches on the release 1.1 files:
+                               ``eco/r12_rtl.patch`` (one register in
+                               ``umon_regs``), ``eco/r12_model.patch``,
+                               ``eco/r12_bench.patch`` (four tests, ignore_set,
+                               ignore_clear, ignore_bist and ignore_reset, and
+                               the STATUS reads of the earlier tests).
+                               ``scripts/r12_sources.sh`` applies them to a
+                               copy, and ``eco/r12_design.json`` is the design
+                               file
+Base sources                   ``base/manifest_1_1.txt`` (the release 1.1 GDS,
+                               netlist and SPEF checksums), checked by
+                               ``make e01-match``
+Metal change stages            ``flow/r12_patch.tcl``, ``r12_route.py``,
+                               ``r12_route.tcl``, ``r12_final.tcl``, and
+                               ``flow/r12_timing.tcl`` for the timing of the
+                               spare paths
+Spare cells                    18 of the 476 in use, 11 of group 06 and 7 of
+                               group 09. No cell added, removed, resized or
+                               moved. Four whole groups within 40 um of the
+                               register block stay unused
+Sign-off configuration         ``signoff/umon_r12.toml``: reads ``8_final`` and
+                               the synthesis of the 1.2 RTL. ``[frozen]``
+                               starts from the release 1.1 final database and
+                               keeps placement, pins, pin order, outline and
+                               V5 to V9, and the goals bar any added, removed,
+                               resized or moved cell. Each fault remakes the
+                               patched sources, and a fourth fault is planted
+                               in the new logic. ``signoff/umon.toml`` stays
+                               release 1.1's
+Own checks                     Metal guard, spare check with the seven-column
+                               table, tie nets and a reserve of 40 um, a bad
+                               input for the release 1.1 spare stage's guard,
+                               gate-level run with samples
+                               (``scripts/gatesim_r12.sh``), scan checks
+                               through the scan multiplexer
+Hand-off set                   Rewritten from m01. The LEF and the pin table
+                               are unchanged byte for byte. The spare table
+                               has seven columns
+View scripts                   ``flow/views.tcl`` and ``flow/views_bounds.tcl``
+                               read ``FINAL_STEM``, with the release 1.1
+                               layout as the default
+=============================  ==================================================
+
+8.2 Deliverables
+----------------
+
+The deliverables are those of section 2, written from the m01 layout, with
+the spare table added. They are listed below.
+
+=============================  ==================================================
+Deliverable                    Where
+=============================  ==================================================
+GDS, final netlist, SPEF       ``build/umon/handoff/umon.gds``, ``umon.v``,
+                               ``umon.spef`` (not committed; checksums in
+                               ``handoff/manifest.txt``)
+Abstract LEF, pin table        ``handoff/umon.lef``, ``handoff/umon_pins.csv``,
+                               as in release 1.1
+Liberty views                  ``handoff/umon_MODE_CORNER_early.lib`` and
+                               ``_late.lib``, 14 files
+Constraints                    ``handoff/umon_{func,shift,capture,bist}.sdc``
+Scan description               ``handoff/umon_scan.stil``, with the MASK_IGN
+                               flip-flop on chain 3
+Spare table                    ``handoff/umon_spares.csv``: name, cell, group,
+                               x, y, use and function. The use is
+                               ``release 1.2`` for each spare put to work here
+Integration note               *Bussum-UMON integration notes*, section 1.6
+=============================  ==================================================
+
+8.3 Runs
+--------
+
+The runs behind release 1.2 are listed below, each with its record in
+``runs/``.
+
+======  ======================================================================
+Run     What it gave
+======  ======================================================================
+m01     The change on the dev rebuild of e01, which matched the release 1.1
+        checksums first: 18 spares, no cell changed, nothing changed on V5
+        to V9, targets 14 of 14, gate-level run 111 checks
+s11     The first sign-off: SIGNOFF FAIL, 27 passed. Routing, drc and lvs
+        failed on the first route, faults on the release 1.1 fault patches,
+        and record had no row
+s12     ``--record`` on the fixed route: 30 checks passed and faults failed
+        (a fault patch's backup file taken for stray patch output), setup
+        +36.7 ps, hold +8.7 ps, recorded in ``runs/signoff.csv``
+s13     ``signoff run --release`` on the release commit 57646c3: SIGNOFF
+        PASS, 32 checks, nothing open
+======  ======================================================================
+
+8.4 Figures
+-----------
+
+The table gives release 1.2 against release 1.1, each figure from the
+command's run or the target script on the layout named.
+
+=====================================  ===================  ==============================
+Figure                                 1.1 (e01, s09)       1.2 (m01, s12)
+=====================================  ===================  ==============================
+Logic cells (the command's count)      49,470               49,455
+Spare cells in use                     0 of 476             18 of 476
+Utilization, cells and macros          54.1%                54.1%
+Setup slack, worst                     +33.8 ps             +36.7 ps
+Hold slack, worst                      +8.7 ps              +8.7 ps
+Setup slack into, out of the macros    69.9 ps, 105.2 ps    69.9 ps, 105.2 ps
+Core clock, latest sink                344.0 ps             344.0 ps
+Register clock, latest sink            411.4 ps             411.2 ps
+Register clock, new flip-flop's leaf   n/a                  410.7 ps
+Core skew over all sinks               48.3 ps              48.3 ps
+Power, workload                        121.37 mW            121.37 mW
+Static IR drop, worst rail             1.69%                1.69%
+=====================================  ===================  ==============================
+
+8.5 Checks run
+--------------
+
+The sign-off command ran every check of its block kind on the release 1.2
+configuration, with ``[frozen]`` judging the layers V5 to V9 beside
+placement, pins, pin order and outline, and the goals judging the cell
+counts. The project's own checks ran beside it: the target script, the
+metal guard, the spare check with its reserve, scan shift and capture with
+the multiplexed flip-flop on chain 3, the four-state simulations of the
+patched RTL and its synthesis, the gate-level run with samples, the
+floorplan check, the views check and the comparison of the rebuilt GDS,
+netlist and SPEF with the manifest. Each own check of the change was seen
+failing on a bad input (``make own-checks-r12-bad``).
+
+8.6 Checks not run or not judged
+--------------------------------
+
+The items of sections 5 and 6.3 stand. In addition:
+
+- The gate-level run is zero-delay and leaves out an ignored write without
+  strobes, a CTRL write without strobe 0, CTRL values 0x4, 0x5 and 0x7, a
+  memory test and same-edge cases. The RTL bench covers them.
+- The capture check tells the multiplexed flip-flop from its chain input
+  with its default seed and pattern count only.
+- The metal guard matches nets by name and shapes by box, not by merged
+  polygons.
+- The release 1.1 change changed 21 nets on V5 and up and removed 13 M6
+  shapes of ``clknet_3_3__leaf_clock_gates``, found by the metal guard on
+  6_final against 7_final. Release 1.1 is not changed for it.
+- No mutant of the command's default draw falls in the release 1.2 logic.
+  The planted fault ``tests/faults/ign_clear_strobe.patch`` is caught.

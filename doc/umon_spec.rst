@@ -559,3 +559,121 @@ changes to the RTL, the model and the bench are unified diffs in ``eco/``
 a copy of ``rtl/`` and ``tb/`` in ``build/umon/r12/src``, and the release
 1.2 synthesis, bench and sign-off read that copy. The RTL patch changes
 ``umon_regs`` alone.
+
+13.3 Start and frozen layers
+----------------------------
+
+The change starts from the final database of the release 1.1 layout (e01),
+fill included, rebuilt and checked against the release 1.1 checksums of
+its GDS, netlist and SPEF. Every cell of that database stays as it is, and
+no cell is added, removed, resized or moved. The wires and vias from V5 up
+(V5, M6, V6, M7, V7, M8, V8, M9 and V9) stay as they are, so the masks of
+those layers are reused. New wires use M2 to M5 and the vias between them.
+The metal guard compares the final database with the start, cell for cell
+and shape for shape on the kept layers, and the sign-off configuration's
+``[frozen]`` section keeps placement, pins, pin order, outline and the same
+nine layers.
+
+13.4 Spare budget
+-----------------
+
+The spares are taken group by group near the logic that they join, and one
+whole group within 40 um of the register block must stay unused for the
+next change. The distance is taken from the mean place of a group's cells
+to the box of the register block's flip-flops (236.3 to 262.8 um in x, 4.6
+to 102.6 um in y). The groups within that distance are listed below, with
+the spares that release 1.2 takes from each.
+
+=====  ==============  ========  =======================================  ==============================
+Group  Place (um)      Distance  Spares taken and their use               Spares left
+=====  ==============  ========  =======================================  ==============================
+06     239.3, 38.7     inside    nand1 and nor1 (write performed with     buf1, dff1, dff2, dff3, dff5,
+                                 the hold clear), nand2 and nor2 (MASK    tie
+                                 word 0x040 to 0x04F), oai22_1 wired as
+                                 a NAND and inv1 (set), aoi21_1 (kept
+                                 unless IGN_CLR), oai21_1 (next state
+                                 and register reset), inv2 (scan enable
+                                 inverted), aoi22_1 (scan multiplexer),
+                                 dff4 (the MASK_IGN flip-flop)
+09     271.9, 50.7     9.0 um    nor1 (register read state out of         nand2, oai21_1, oai22_1, buf1,
+                                 reset), aoi21_1 and inv1 (STATUS bit     dff1 to dff5, tie
+                                 12, REV), nand1, nor2, aoi22_1 wired as
+                                 a NOR and inv2 (STATUS bit 4, MASK_IGN)
+17     239.3, 106.6    4.0 um    none                                     all 16 and the tie
+07     279.3, 18.7     16.5 um   none                                     all 16 and the tie
+08     295.3, 30.6     32.5 um   none                                     all 16 and the tie
+10     295.4, 98.7     32.5 um   none                                     all 16 and the tie
+=====  ==============  ========  =======================================  ==============================
+
+Four whole groups stay within 40 um of the register block. The spare
+check measures from the centre of a group's cell box and finds group 17 at
+3.65 um. Apart from the spares, the new logic reads only existing nets of
+the release 1.1 layout. The STATUS read select, the decode of
+``read_word == 3`` that bits 3:0 read through, already exists, so only the
+decode of the ignored write is built from spares. REV takes one term, on
+bit 12. A later change that turns another REV bit to 1 adds a spare term
+for that bit.
+
+13.5 Taps and routing
+---------------------
+
+A net that the change touches is either routed whole or tapped. A net is
+routed whole only if it has no wire from V5 up, which holds for the new
+nets, the two tie nets, the two old read data nets in front of
+``axi_rdata[4]`` and ``axi_rdata[12]``, and the old scan net into
+``u_regs.class_enable[12]_reg``. Every other touched net is tapped: it
+keeps its wire and gains each new pin from its nearest old pin. Two tapped
+nets have wire on M6 with V5 vias (``u_regs.ctrl_write_Y`` and the scan
+enable net), and the register clock leaf ``clknet_4_3__leaf_reg_clk`` is
+tapped at the clock pin of ``u_regs.class_enable[12]_reg``, with the leaf
+wire kept.
+
+The detailed router moves the wires of neighbouring nets whatever their
+type or dont_touch, so the changed nets are routed in a scratch copy of the
+area around their pins. In that copy every other net is fixed special
+wiring with its patches, and a tapped net's old wire is special wiring of
+a net of its own, so the new wires keep their spacing from both. Routing
+is limited to M2 to M5. The router does not hold new wires to the convex
+corner spacing of fixed wiring (20 nm on M2 and M3, 40 nm on M4 and M5),
+so each route is followed by a check of that rule against the held wires,
+and each corner that it finds gets a keep-out box for the next route, up
+to four rounds. The new wires are then copied into the changed database
+and checked shape for shape to be the old wire plus the new one.
+
+13.6 Scan multiplexer
+---------------------
+
+The spare flip-flops are DFFHQNx1, which has no scan input. The MASK_IGN
+flip-flop takes the chain place before the nearest register domain
+flip-flop whose scan input net feeds nothing else, so that no functional
+net is routed again. An AOI22 and an inverter of spare gates drive its D
+pin with the inverted scan input while ``scan_en`` is high and with the
+inverted next state otherwise. The flip-flop's QN then gives the scan input
+in shift, so the hop does not invert, and the next state in function. The
+flop takes the clock leaf and scan enable of the flip-flop after it, and no
+lockup latch is needed. Chain 3 grows to 551 flip-flops, and the chains
+stay within 5% of each other.
+
+13.7 Timing
+-----------
+
+The change has no repair round, and none was needed. A repair could only
+have rewired spare buffers, since no cell may be added or resized. The new
+paths lie in the register domain, on gates placed among the registers that
+they join. On m01 the change's timing script found +33.2 ps of setup at SS
+in functional mode on the core clock and +174.6 ps on the register clock,
+and +23.7 ps of shift hold into the new flip-flop and +34.0 ps out of it.
+The register clock leaf that the new flip-flop joins keeps the cap of
+420 ps at every sink, the new one included.
+
+13.8 Proof
+----------
+
+The final netlist is proved equal to a synthesis of the release 1.2 RTL
+and to the RTL in functional mode. A gate-level run on it sets, reads and
+clears the flag with samples flowing, and the scan checks shift and
+capture through the multiplexer. The metal guard and ``[frozen]`` show
+that no cell and nothing from V5 up changed. The spare check reads the
+spare table after the change, in which every spare put to work carries its
+use and function, and it requires a whole unused group within 40 um of the
+register block.

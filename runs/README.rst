@@ -20,58 +20,62 @@ The DRC column is the detailed router's own count.
 
 The table lists every run that decided something.
 
-======  ============  ========  ==========  =========  ========  =====  ================  ===============
-Run     Stage         WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Cell area (um2)   Record
-======  ============  ========  ==========  =========  ========  =====  ================  ===============
-r01     place         +18.0     0           +5.9       n/a       n/a    5,979             r01_slvt.rst
-r02     place         +7.8      0           +5.3       n/a       n/a    5,844             r02_divider.rst
-r02     cts (trial)   -757.6    -905,159    -729.1     n/a       n/a    6,020             r02_divider.rst
-r03     place         +6.2      0           +6.9       n/a       n/a    6,291             r03_tree.rst
-r03     cts (trial)   -110.8    -16,053     -162.3     n/a       n/a    6,474             r03_tree.rst
-r04     place         +9.2      0           +7.0       n/a       n/a    6,430             r04_trial.rst
-r04     cts (trial)   -53.9     -2,589      -93.7      n/a       n/a    6,624             r04_trial.rst
-r05     place         +13.0     0           +4.7       n/a       n/a    6,437             r05_pins.rst
-r05     cts (trial)   -55.0     -423        -141.3     n/a       n/a    6,633             r05_pins.rst
-r06     cts           +17.9     0           +5.9       n/a       n/a    6,976             r06_tree.rst
-r07     place         +39.5     0           +5.2       n/a       n/a    6,434             r07_route.rst
-r07     global route  -40.2     -1,430      +3.0       0         n/a    6,976             r07_route.rst
-r07     route         -30.4     -294        -80.0      0         0      6,978             r07_route.rst
-r08     eco (final)   -6.6      -16         -8.5       0         0      7,014             r08_eco.rst
-r09     cts (trial)   +23.4     0           +9.9       n/a       n/a    6,975             r09_modes.rst
-r10     place         +19.8     0           +28.8      n/a       n/a    6,481             r10_clean.rst
-r10     cts           +12.9     0           +10.0      n/a       n/a    6,975             r10_clean.rst
-r10     global route  +0.5      0           +5.7       0         n/a    7,000             r10_clean.rst
-r10     route         -12.1     -13         -1.3       0         0      7,000             r10_clean.rst
-r10     eco (final)   +49.6     0           +2.7       0         0      7,006             r10_clean.rst
-s01     sign-off      -6.6      -16         -33.8      n/a       0      7,014             s01_signoff.rst
-s02     sign-off      +49.6     0           +0.4       n/a       2      7,006             s02_signoff.rst
-r11     eco (final)   +46.0     0           +2.1       0         0      7,006             s03_signoff.rst
-s03     sign-off      +46.0     0           +2.1       n/a       0      7,006             s03_signoff.rst
-b01     sign-off      +46.0     0           +2.1       n/a       0      7,006             b01_rebuild.rst
-r12     cts (trial)   +20.6     0           +10.0      n/a       n/a    6,994             r12_root_delay.rst
-r13     global route  +0.5      0           +5.7       0         n/a    n/a               r13_root_delay.rst
-r13     eco (final)   +54.4     0           +3.4       0         0      7,011             r13_root_delay.rst
-s04     sign-off      +52.8     0           +3.4       n/a       0      7,011             s04_signoff.rst
-r14     cts           +28.7     0           +10.0      n/a       n/a    6,994             r14_trimmed_tree.rst
-r14     global route  +14.3     0           +5.7       0         n/a    n/a               r14_trimmed_tree.rst
-r14     eco (final)   +53.8     0           +2.3       0         0      7,012             r14_trimmed_tree.rst
-s05     sign-off      +55.2     0           +2.3       n/a       0      7,012             s05_signoff.rst
-b02     sign-off      +55.2     0           +2.3       n/a       0      7,012             b02_rebuild.rst
-r15     cts           +23.7     0           +9.4       n/a       n/a    7,019             r15_sink_cap.rst
-r15     route         +8.2      0           +5.3       0         0      n/a               r15_sink_cap.rst
-r15     eco (final)   +34.0     0           +10.1      0         0      n/a               r15_sink_cap.rst
-s06     sign-off      +36.9     0           +8.7       n/a       0      7,031             s06_signoff.rst
-s07     sign-off      +36.9     0           +8.7       n/a       0      7,031             s06_signoff.rst
-b03     eco (final)   +34.0     0           +10.1      0         0      n/a               b03_rebuild.rst
-b04     sign-off      +36.9     0           +8.7       n/a       0      7,031             b04_release.rst
-s08     sign-off      +36.9     0           +8.7       n/a       0      7,031             s08_signoff.rst
-b05     sign-off      +36.9     0           +8.7       n/a       0      7,031             b05_release.rst
-e01     eco (final)   +33.7     0           +9.9       0         0      n/a               e01_eco.rst
-s09     sign-off      +33.8     0           +8.7       n/a       0      7,153             s09_signoff.rst
-s10     sign-off      +33.8     0           +8.7       n/a       0      7,153             s09_signoff.rst
-b06     eco (final)   +33.7     0           +9.9       0         0      n/a               b06_release.rst
-b07     sign-off      +33.8     0           +8.7       n/a       0      7,153             b06_release.rst
-======  ============  ========  ==========  =========  ========  =====  ================  ===============
+======  ============  ========================  ==========  =======================  ========  =====  ======================  ====================
+Run     Stage         WNS (ps)                  TNS (ps)    Hold (ps)                Overflow  DRC    Cell area (um2)         Record
+======  ============  ========================  ==========  =======================  ========  =====  ======================  ====================
+r01     place         +18.0                     0           +5.9                     n/a       n/a    5,979                   r01_slvt.rst
+r02     place         +7.8                      0           +5.3                     n/a       n/a    5,844                   r02_divider.rst
+r02     cts (trial)   -757.6                    -905,159    -729.1                   n/a       n/a    6,020                   r02_divider.rst
+r03     place         +6.2                      0           +6.9                     n/a       n/a    6,291                   r03_tree.rst
+r03     cts (trial)   -110.8                    -16,053     -162.3                   n/a       n/a    6,474                   r03_tree.rst
+r04     place         +9.2                      0           +7.0                     n/a       n/a    6,430                   r04_trial.rst
+r04     cts (trial)   -53.9                     -2,589      -93.7                    n/a       n/a    6,624                   r04_trial.rst
+r05     place         +13.0                     0           +4.7                     n/a       n/a    6,437                   r05_pins.rst
+r05     cts (trial)   -55.0                     -423        -141.3                   n/a       n/a    6,633                   r05_pins.rst
+r06     cts           +17.9                     0           +5.9                     n/a       n/a    6,976                   r06_tree.rst
+r07     place         +39.5                     0           +5.2                     n/a       n/a    6,434                   r07_route.rst
+r07     global route  -40.2                     -1,430      +3.0                     0         n/a    6,976                   r07_route.rst
+r07     route         -30.4                     -294        -80.0                    0         0      6,978                   r07_route.rst
+r08     eco (final)   -6.6                      -16         -8.5                     0         0      7,014                   r08_eco.rst
+r09     cts (trial)   +23.4                     0           +9.9                     n/a       n/a    6,975                   r09_modes.rst
+r10     place         +19.8                     0           +28.8                    n/a       n/a    6,481                   r10_clean.rst
+r10     cts           +12.9                     0           +10.0                    n/a       n/a    6,975                   r10_clean.rst
+r10     global route  +0.5                      0           +5.7                     0         n/a    7,000                   r10_clean.rst
+r10     route         -12.1                     -13         -1.3                     0         0      7,000                   r10_clean.rst
+r10     eco (final)   +49.6                     0           +2.7                     0         0      7,006                   r10_clean.rst
+s01     sign-off      -6.6                      -16         -33.8                    n/a       0      7,014                   s01_signoff.rst
+s02     sign-off      +49.6                     0           +0.4                     n/a       2      7,006                   s02_signoff.rst
+r11     eco (final)   +46.0                     0           +2.1                     0         0      7,006                   s03_signoff.rst
+s03     sign-off      +46.0                     0           +2.1                     n/a       0      7,006                   s03_signoff.rst
+b01     sign-off      +46.0                     0           +2.1                     n/a       0      7,006                   b01_rebuild.rst
+r12     cts (trial)   +20.6                     0           +10.0                    n/a       n/a    6,994                   r12_root_delay.rst
+r13     global route  +0.5                      0           +5.7                     0         n/a    n/a                     r13_root_delay.rst
+r13     eco (final)   +54.4                     0           +3.4                     0         0      7,011                   r13_root_delay.rst
+s04     sign-off      +52.8                     0           +3.4                     n/a       0      7,011                   s04_signoff.rst
+r14     cts           +28.7                     0           +10.0                    n/a       n/a    6,994                   r14_trimmed_tree.rst
+r14     global route  +14.3                     0           +5.7                     0         n/a    n/a                     r14_trimmed_tree.rst
+r14     eco (final)   +53.8                     0           +2.3                     0         0      7,012                   r14_trimmed_tree.rst
+s05     sign-off      +55.2                     0           +2.3                     n/a       0      7,012                   s05_signoff.rst
+b02     sign-off      +55.2                     0           +2.3                     n/a       0      7,012                   b02_rebuild.rst
+r15     cts           +23.7                     0           +9.4                     n/a       n/a    7,019                   r15_sink_cap.rst
+r15     route         +8.2                      0           +5.3                     0         0      n/a                     r15_sink_cap.rst
+r15     eco (final)   +34.0                     0           +10.1                    0         0      n/a                     r15_sink_cap.rst
+s06     sign-off      +36.9                     0           +8.7                     n/a       0      7,031                   s06_signoff.rst
+s07     sign-off      +36.9                     0           +8.7                     n/a       0      7,031                   s06_signoff.rst
+b03     eco (final)   +34.0                     0           +10.1                    0         0      n/a                     b03_rebuild.rst
+b04     sign-off      +36.9                     0           +8.7                     n/a       0      7,031                   b04_release.rst
+s08     sign-off      +36.9                     0           +8.7                     n/a       0      7,031                   s08_signoff.rst
+b05     sign-off      +36.9                     0           +8.7                     n/a       0      7,031                   b05_release.rst
+e01     eco (final)   +33.7                     0           +9.9                     0         0      n/a                     e01_eco.rst
+s09     sign-off      +33.8                     0           +8.7                     n/a       0      7,153                   s09_signoff.rst
+s10     sign-off      +33.8                     0           +8.7                     n/a       0      7,153                   s09_signoff.rst
+b06     eco (final)   +33.7                     0           +9.9                     0         0      n/a                     b06_release.rst
+b07     sign-off      +33.8                     0           +8.7                     n/a       0      7,153                   b06_release.rst
+m01     eco (final)   +33.2                     0           +9.6                     n/a       0      n/a                     m01_metal_change.rst
+s11     sign-off      +36.7                     0           +8.7                     n/a       3      7,153                   s11_signoff.rst
+s12     sign-off      +36.7                     0           +8.7                     n/a       0      7,153                   m01_metal_change.rst
+s13     sign-off      +36.7                     0           +8.7                     n/a       0      7,153                   m01_metal_change.rst
+======  ============  ========================  ==========  =======================  ========  =====  ======================  ====================
 
 The sign-off rows (s01 on the r08 layout, s02 on r10, s03 on r11, s04 on
 r13, s05 on r14, s06 on r15) give the command's figures over every mode and corner,
@@ -89,10 +93,17 @@ release 1.1 change on the rebuilt r15 (the flow's final report, macro
 margin not applied), s09 the command on it with the figures recorded, s10
 its release run, b06 the first release 1.1 rebuild from a clean checkout,
 which reproduced the base and e01 byte for byte and stopped at the 1.1
-synthesis, and b07 the rebuild of the release commit in one piece. The flow rows' cell area from r13 on
+synthesis, and b07 the rebuild of the release commit in one piece. Row
+m01 is the release 1.2 metal change on the rebuilt e01 (the change's timing
+script on its final route, no repair, no global route overflow reported).
+s11 is the first sign-off of m01, which failed routing, drc, lvs, faults
+and record, s12 the sign-off of the fixed route with the figures recorded
+(faults failed on the source copy and were fixed), and s13 its release
+run on commit 57646c3. The flow rows' cell area from r13 on
 is the command's; r13 and r14 report no cell area at global route. The own
 checks are recorded in c01_own_checks.rst (r10, r11),
-c02_own_checks.rst (r14) and c03_own_checks.rst (r15). From r15 on the
+c02_own_checks.rst (r14), c03_own_checks.rst (r15), e01_eco.rst and
+m01_metal_change.rst. From r15 on the
 outline and the pins are frozen, capture mode is timed, and the route row
 is the extraction before the ECO.
 
