@@ -384,6 +384,12 @@ s12     ``--record`` on the fixed route: 30 checks passed and faults failed
         +36.7 ps, hold +8.7 ps, recorded in ``runs/signoff.csv``
 s13     ``signoff run --release`` on the release commit 57646c3: SIGNOFF
         PASS, 32 checks, nothing open
+b08     ``make signoff SIGNOFF_ARGS=--release`` from a shallow clone of
+        57646c3: r15 and e01 matched their checksums, then the machine's
+        disk filled in the release 1.2 patch stage at 90 minutes. The
+        remaining steps passed on the same build (SIGNOFF PASS, 32 checks,
+        targets 14 of 14, own checks, views check, MATCH), but not in one
+        piece
 ======  ======================================================================
 
 8.4 Figures

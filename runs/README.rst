@@ -75,6 +75,7 @@ m01     eco (final)   +33.2                     0           +9.6                
 s11     sign-off      +36.7                     0           +8.7                     n/a       3      7,153                   s11_signoff.rst
 s12     sign-off      +36.7                     0           +8.7                     n/a       0      7,153                   m01_metal_change.rst
 s13     sign-off      +36.7                     0           +8.7                     n/a       0      7,153                   m01_metal_change.rst
+b08     sign-off      +36.7                     0           +8.7                     n/a       0      7,153                   b08_release.rst
 ======  ============  ========================  ==========  =======================  ========  =====  ======================  ====================
 
 The sign-off rows (s01 on the r08 layout, s02 on r10, s03 on r11, s04 on
@@ -98,8 +99,10 @@ m01 is the release 1.2 metal change on the rebuilt e01 (the change's timing
 script on its final route, no repair, no global route overflow reported).
 s11 is the first sign-off of m01, which failed routing, drc, lvs, faults
 and record, s12 the sign-off of the fixed route with the figures recorded
-(faults failed on the source copy and were fixed), and s13 its release
-run on commit 57646c3. The flow rows' cell area from r13 on
+(faults failed on the source copy and were fixed), s13 its release
+run on commit 57646c3, and b08 the rebuild of that commit from a clean
+clone, which stopped on a full disk after r15 and e01 matched; its sign-off
+row is that of the remaining steps on the same build. The flow rows' cell area from r13 on
 is the command's; r13 and r14 report no cell area at global route. The own
 checks are recorded in c01_own_checks.rst (r10, r11),
 c02_own_checks.rst (r14), c03_own_checks.rst (r15), e01_eco.rst and

@@ -66,6 +66,15 @@ in the records m01 and s11. The target script met 14 of 14 targets on
 m01, one more than before for the register clock leaf that the new
 flip-flop joined. `signoff/pending` has no row.
 
+The rebuild of the release commit from a shallow clone without history
+(b08) matched r15 and e01 with the release 1.0 and 1.1 checksums, and
+stopped after 90 minutes in the release 1.2 patch stage because the
+machine's disk was full. The remaining steps of `make signoff` on the same
+build passed: SIGNOFF PASS with 32 checks, targets 14 of 14, every own
+check and the views check, and MATCH for the GDS, netlist and SPEF of the
+committed manifest. The rebuild has not yet passed in one piece; a second
+one (b09) runs from a new clone.
+
 Release 1.1 departs from the ECO rule of the requirements, which keeps a
 released design as it is and puts a change in patches with a sign-off
 configuration of its own. It changed `rtl/` and `tb/` in place, kept the
@@ -144,7 +153,7 @@ own commit with `make signoff SIGNOFF_ARGS=--release NUM_THREADS=8`.
 | 1.0 | e3a71ac | r15 | b04 (the hand-off step needs the script fix of 4cbe8b2) |
 | 1.0.1 | 090ac8f | r15, new timing views | b05, 144 minutes |
 | 1.1 | b91d2c0 | e01, the change on r15 | b07, 129 minutes |
-| 1.2 | 57646c3 | m01, the metal change on e01 | b08 |
+| 1.2 | 57646c3 | m01, the metal change on e01 | b08: r15 and e01 matched, then the machine's disk filled at 90 minutes; the remaining steps passed in 41 minutes on the same build |
 
 The hand-off set is committed in `handoff/` (abstract LEF, early and late
 Liberty views, stand-alone SDC a mode, scan description, pin table, spare
