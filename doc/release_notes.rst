@@ -390,6 +390,9 @@ b08     ``make signoff SIGNOFF_ARGS=--release`` from a shallow clone of
         remaining steps passed on the same build (SIGNOFF PASS, 32 checks,
         targets 14 of 14, own checks, views check, MATCH), but not in one
         piece
+b10     The same from a third shallow clone of 57646c3: passed in one piece
+        in 142 minutes on a 15-core machine with 48 GiB (b09 was cut off by
+        the machine's shutdown and left no result)
 ======  ======================================================================
 
 8.4 Figures

@@ -76,6 +76,7 @@ s11     sign-off      +36.7                     0           +8.7                
 s12     sign-off      +36.7                     0           +8.7                     n/a       0      7,153                   m01_metal_change.rst
 s13     sign-off      +36.7                     0           +8.7                     n/a       0      7,153                   m01_metal_change.rst
 b08     sign-off      +36.7                     0           +8.7                     n/a       0      7,153                   b08_release.rst
+b10     sign-off      +36.7                     0           +8.7                     n/a       0      7,153                   b08_release.rst
 ======  ============  ========================  ==========  =======================  ========  =====  ======================  ====================
 
 The sign-off rows (s01 on the r08 layout, s02 on r10, s03 on r11, s04 on

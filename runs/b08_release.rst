@@ -1,6 +1,6 @@
-=====================================================
-b08 and b09 Release 1.2 rebuild from a clean checkout
-=====================================================
+====================================================
+b08 to b10 Release 1.2 rebuild from a clean checkout
+====================================================
 
 1. b08
 ======
@@ -64,5 +64,35 @@ optimism was 0.3 ps.
 ======
 
 ``make signoff SIGNOFF_ARGS=--release NUM_THREADS=8`` ran in a second
-shallow clone of 57646c3 from an empty build folder, started when b08
-stopped. Its result is given in the table of runs when it ends.
+shallow clone of 57646c3 from an empty build folder. The machine was shut
+down while it ran, and it left no result.
+
+3. b10
+======
+
+The same command ran in a third shallow clone of 57646c3 (``git fetch
+--depth 1`` of the full commit, no history) from an empty build folder
+under /var/cache, on a new 15-core machine with 48 GiB, beside only a CI
+run of seven minutes. It passed in one piece in 8,513 s (142 minutes)
+and exited 0::
+
+    BASE MATCH umon.gds bd6f33a7db141883363620fa5a899221193e2143df82ca0c4f64950743485793
+    E01 MATCH umon.gds 1ccfd3b961811461a821634d34d978e2263e20fb12a78754f1dcec6d08124c06
+    r12 patch: 18 spares used
+    r12 route: 0 corner spacing misses against held wires
+    cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_changed 0
+    GUARD PASS
+    PASS  frozen       13 of 13 items passed, 232 s
+    SIGNOFF PASS umon_r12: 32 passed; not applicable: antenna, levels
+    targets: 14 of 14 met
+    SCAN SHIFT PASS: 8 chains, 1134 shifts at 10.0 ns
+    SCAN CAPTURE PASS: 4404 flops, 2 patterns at 10.0 ns
+    SPARES PASS: 13 items
+    GATESIM PASS: 111 checks on build/umon/8_final.v in 52 s
+    VIEWS CHECK PASS
+    MATCH umon.gds 54f3583f68cbd804c5e8933445f2a1eb8c39580969779ceae1d1eeb1bce1f93e
+    MATCH umon.v 0af5d91a74b8d23fc2c309f57beb09853d2bdfdc55259b325db494eb0734bbf6
+    MATCH umon.spef 6d75ecc5341835f2549834f2c3158572003e4d1447a6ca11bc87de5fd94d2dd9
+
+The netlist and SPEF of r15 and e01 matched as well (three lines each).
+The figures of the sign-off run equal s12's and the targets m01's.

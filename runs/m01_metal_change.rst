@@ -216,7 +216,11 @@ command on the release commit 57646c3::
 ==============
 
 The register clock's latest sink and port registers arrive 0.2 ps earlier
-than on e01, and the cause was not traced. The capture check tells the new
+than on e01. Traced on the b10 build by ``scripts/clock_arrivals.tcl`` and
+``scripts/clock_arrivals.py``: the wire of ``reg_clk`` is unchanged, but
+the new M2 to M4 wire of ``u_regs.mask_data_2_Y`` runs under its M6
+segment at y = 47.568 um, and the extraction gives that segment 0.06 fF
+less capacitance, so the register tree's root is 0.22 ps earlier. The capture check tells the new
 flop from its chain input with its default seed and pattern count, and
 other draws may not. The multiplexer is recognized by its wiring in three
 scripts, each with its own copy of the rule. The gate-level run is

@@ -67,13 +67,13 @@ m01, one more than before for the register clock leaf that the new
 flip-flop joined. `signoff/pending` has no row.
 
 The rebuild of the release commit from a shallow clone without history
-(b08) matched r15 and e01 with the release 1.0 and 1.1 checksums, and
-stopped after 90 minutes in the release 1.2 patch stage because the
-machine's disk was full. The remaining steps of `make signoff` on the same
-build passed: SIGNOFF PASS with 32 checks, targets 14 of 14, every own
-check and the views check, and MATCH for the GDS, netlist and SPEF of the
-committed manifest. The rebuild has not yet passed in one piece; a second
-one (b09) runs from a new clone.
+passed in one piece in b10: `make signoff SIGNOFF_ARGS=--release
+NUM_THREADS=8` on 57646c3 from an empty build folder took 142 minutes on
+a 15-core machine with 48 GiB. It gave BASE MATCH and E01 MATCH for the GDS,
+netlist and SPEF, the metal guard's zeros, SIGNOFF PASS with 32 checks,
+targets 14 of 14, every own check, the views check and MATCH with the
+committed manifest. An earlier rebuild (b08) stopped on a full disk, and
+b09 ended without a result when its machine was shut down.
 
 Release 1.1 departs from the ECO rule of the requirements, which keeps a
 released design as it is and puts a change in patches with a sign-off
@@ -108,8 +108,14 @@ same command and the same target script.
 | Static IR drop, worst rail | 1.69% | 1.69% | s09, s12 |
 
 The register clock arrives 0.2 ps earlier at its latest sink and at the
-port registers than on e01, by the same script on both databases, and the
-cause was not traced.
+port registers than on e01, by the same script on both databases. The
+wire of `reg_clk` is the same on both, but the new wire of
+`u_regs.mask_data_2_Y` runs on M2 to M4 for about 30 um under its M6
+segment at y = 47.568 um, and the extraction gives that segment 0.06 fF
+less capacitance (1.745 to 1.715 fF at each of its two nodes). The root
+of the register tree is then 0.22 ps earlier, and every leaf but the
+changed one follows (`scripts/clock_arrivals.tcl` on the b10 build's
+7_final and 8_final, compared by `scripts/clock_arrivals.py`).
 
 Each target of the specification is given below with the measured figure
 and the run that gave it. Figures that rest on the abstract macro views are
@@ -153,7 +159,7 @@ own commit with `make signoff SIGNOFF_ARGS=--release NUM_THREADS=8`.
 | 1.0 | e3a71ac | r15 | b04 (the hand-off step needs the script fix of 4cbe8b2) |
 | 1.0.1 | 090ac8f | r15, new timing views | b05, 144 minutes |
 | 1.1 | b91d2c0 | e01, the change on r15 | b07, 129 minutes |
-| 1.2 | 57646c3 | m01, the metal change on e01 | b08: r15 and e01 matched, then the machine's disk filled at 90 minutes; the remaining steps passed in 41 minutes on the same build |
+| 1.2 | 57646c3 | m01, the metal change on e01 | b10, 142 minutes (b08 stopped on a full disk, b09 was cut off) |
 
 The hand-off set is committed in `handoff/` (abstract LEF, early and late
 Liberty views, stand-alone SDC a mode, scan description, pin table, spare
