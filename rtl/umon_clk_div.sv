@@ -11,8 +11,8 @@ module umon_clk_div (
   output logic reg_clk
 );
 
-  logic test_mode_n;
-  logic mux_out;
+  logic gate_enable;
+  logic gated_clk;
 
   // --------------------------------------------------------------------------
   // Divide by two
@@ -28,27 +28,28 @@ module umon_clk_div (
   end
 
   // --------------------------------------------------------------------------
-  // Test mux and clock buffer
+  // Clock gate and clock buffer
   // --------------------------------------------------------------------------
 
-  // The kit has no clock mux, so a static select drives an AO22 from
-  // test_mode and its inverse. The generated clock is defined on the
-  // buffer output.
-  INVx1_ASAP7_75t_R u_test_mode_inv (
-    .A (test_mode),
-    .Y (test_mode_n)
-  );
+  // The register clock is the core clock gated on every other edge, so its
+  // rising edges are core clock edges: in simulation and in silicon every
+  // flip-flop of either clock samples the values from before a shared edge.
+  // The gate opens for the edge after a cycle in which divided is low and
+  // the clear is off, which keeps the edges of a flip-flop divider, and is
+  // high for the first half of that core cycle. In test mode the gate's
+  // test enable passes the core clock. The generated clock is defined on
+  // the buffer output.
+  assign gate_enable = ~divided & ~clear;
 
-  AO22x1_ASAP7_75t_R u_reg_clk_mux (
-    .A1 (clk),
-    .A2 (test_mode),
-    .B1 (divided),
-    .B2 (test_mode_n),
-    .Y  (mux_out)
+  ICGx1_ASAP7_75t_R u_reg_clk_gate (
+    .CLK  (clk),
+    .ENA  (gate_enable),
+    .SE   (test_mode),
+    .GCLK (gated_clk)
   );
 
   BUFx4_ASAP7_75t_R u_reg_clk_buf (
-    .A (mux_out),
+    .A (gated_clk),
     .Y (reg_clk)
   );
 

@@ -68,15 +68,19 @@ module umon_ctrl (
   // --------------------------------------------------------------------------
 
   logic pin_q;
+  logic request_q;
   logic take;
 
   // The pin is sampled during reset too, so a level held through reset is
-  // not taken for a rising edge.
+  // not taken for a rising edge. The register block's request is high for
+  // one register cycle; the core takes it at its rising edge alone, at the
+  // core edge after the write, and ignores it there if a test is running.
   always_ff @(posedge clk) begin
-    pin_q <= bist_pin;
+    pin_q     <= bist_pin;
+    request_q <= bist_request;
   end
 
-  assign take = ((bist_pin & ~pin_q) | bist_request) & ~bist_busy;
+  assign take = ((bist_pin & ~pin_q) | (bist_request & ~request_q)) & ~bist_busy;
 
   // --------------------------------------------------------------------------
   // Sequencing

@@ -72,6 +72,13 @@ module umon_regs
   logic [31:0] interval;
   logic [31:0] interval_stored;
 
+  // The registers as the register block holds them. The core domain sees
+  // them through the gates of the output section.
+  logic [31:0] interval_last;
+  logic [15:0] enable_reg;
+  logic        hold_reg;
+  logic        bist_write;
+
   // --------------------------------------------------------------------------
   // Write channel
   // --------------------------------------------------------------------------
@@ -83,6 +90,7 @@ module umon_regs
   logic        perform;
   logic [31:0] interval_merged;
   logic [15:0] enable_merged;
+  logic        mask_ign;
 
   // Address and data are held while their ready is low.
   assign perform = ~awready_q & ~wready_q & ~written;
@@ -135,42 +143,44 @@ module umon_regs
 
   // INTERVAL is kept as its last cycle, which the timer compares against,
   // so the subtraction stays off the core clock.
-  assign interval        = interval_limit + 32'd1;
+  assign interval        = interval_last + 32'd1;
   assign interval_stored = (interval_merged < INTERVAL_MIN) ? INTERVAL_MIN : interval_merged;
 
   for (genvar b = 0; b < 2; b++) begin : g_enable_byte
-    assign enable_merged[8*b +: 8] = write_strb[b] ? write_data[8*b +: 8] : class_enable[8*b +: 8];
+    assign enable_merged[8*b +: 8] = write_strb[b] ? write_data[8*b +: 8] : enable_reg[8*b +: 8];
   end
 
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
-      interval_limit <= INTERVAL_RESET - 32'd1;
-      class_enable   <= 16'hFFFF;
-      bist_request   <= 1'b0;
-      mask_hold      <= 1'b0;
+      interval_last <= INTERVAL_RESET - 32'd1;
+      enable_reg    <= 16'hFFFF;
+      bist_write    <= 1'b0;
+      hold_reg      <= 1'b0;
+      mask_ign      <= 1'b0;
     end else begin
       if (perform & (write_word == 10'h001)) begin
-        interval_limit <= interval_stored - 32'd1;
+        interval_last <= interval_stored - 32'd1;
       end
       if (perform & (write_word == 10'h002)) begin
-        class_enable <= enable_merged;
+        enable_reg <= enable_merged;
       end
       if (perform & (write_word == 10'h000) & write_strb[0]) begin
-        mask_hold <= write_data[1];
+        hold_reg <= write_data[1];
       end
 
-      // The request is a level until the core shows the test as busy.
-      if (bist_busy) begin
-        bist_request <= 1'b0;
-      end else if (perform & (write_word == 10'h000) & write_strb[0] & write_data[0]) begin
-        bist_request <= 1'b1;
+      // A MASK write with the hold clear is dropped whatever its strobes.
+      if (perform & (write_word[9:4] == 6'h04) & ~hold_reg) begin
+        mask_ign <= 1'b1;
+      end else if (perform & (write_word == 10'h000) & write_strb[0] & write_data[2]) begin
+        mask_ign <= 1'b0;
       end
+
+      // A BIST_START write is high for the one register cycle after the
+      // edge that performs it. The core takes it at its rising edge and
+      // judges it there against its own state.
+      bist_write <= perform & (write_word == 10'h000) & write_strb[0] & write_data[0];
     end
   end
-
-  // The core loads a written mask on both core edges of the register cycle
-  // between the write and bvalid, so the pins change before the response.
-  assign mask_write = written & ~bvalid_q & mask_hold & (write_word[9:4] == 6'h04);
 
   // --------------------------------------------------------------------------
   // Read channel
@@ -192,6 +202,7 @@ module umon_regs
   logic [9:0]  read_word;
   logic        count_address;
   logic        count_request;
+  logic        count_issue;
   logic        count_ack;
   logic [31:0] count_data;
   logic [31:0] register_data;
@@ -215,7 +226,7 @@ module umon_regs
         READ_IDLE: begin
           if (axi_arvalid) begin
             arready_q <= 1'b0;
-            if (count_address & count_ack) begin
+            if (count_address & (count_ack | count_busy)) begin
               read_state <= READ_COUNT_WAIT;
             end else if (count_address) begin
               count_request <= 1'b1;
@@ -229,8 +240,10 @@ module umon_regs
           rvalid_q   <= 1'b1;
           read_state <= READ_RESPOND;
         end
+        // The agent may still finish a read that a register reset dropped,
+        // so a new read waits until it is idle and its acknowledge is low.
         READ_COUNT_WAIT: begin
-          if (~count_ack) begin
+          if (~count_ack & ~count_busy) begin
             count_request <= 1'b1;
             read_state    <= READ_COUNT;
           end
@@ -275,12 +288,12 @@ module umon_regs
 
   always_comb begin
     case (read_word)
-      10'h000: register_data = {30'h0, mask_hold, 1'b0};
+      10'h000: register_data = {30'h0, hold_reg, 1'b0};
       10'h001: register_data = interval;
-      10'h002: register_data = {16'h0, class_enable};
-      10'h003: register_data = {seq, 12'h0, alloc_busy, bist_busy | bist_request, init_busy, region};
+      10'h002: register_data = {16'h0, enable_reg};
+      10'h003: register_data = {seq, 4'h1, 7'h0, mask_ign, alloc_busy, bist_busy | bist_write, init_busy, region};
       10'h004: register_data = {9'h0, bist_ever_done & ~(|tag_fail) & ~(|cnt_fail),
-                                bist_busy | bist_request, bist_ever_done, cnt_fail, tag_fail};
+                                bist_busy | bist_write, bist_ever_done, cnt_fail, tag_fail};
       default: register_data = '0;
     endcase
     if (read_word[9:4] == 6'h04) begin
@@ -313,6 +326,20 @@ module umon_regs
   assign axi_bresp   = 2'b00;
   assign axi_rresp   = 2'b00;
 
+  // The register reset acts on the registers one register edge after
+  // reg_live falls, so everything that goes to the core domain is gated by
+  // reg_live as well: from the edge at which the handshake outputs fall,
+  // the core sees the default values and no write, test or count request.
+  assign interval_limit = reg_live ? interval_last : INTERVAL_RESET - 32'd1;
+  assign class_enable   = enable_reg | {16{~reg_live}};
+  assign mask_hold      = hold_reg & reg_live;
+  assign bist_request   = bist_write & reg_live;
+  assign count_issue    = count_request & reg_live;
+
+  // The core loads a written mask on both core edges of the register cycle
+  // between the write and bvalid, so the pins change before the response.
+  assign mask_write = written & ~bvalid_q & hold_reg & reg_live & (write_word[9:4] == 6'h04);
+
   // --------------------------------------------------------------------------
   // Count read agent (core domain)
   // --------------------------------------------------------------------------
@@ -341,7 +368,7 @@ module umon_regs
     end else begin
       case (agent_state)
         AGENT_IDLE: begin
-          if (~count_request) begin
+          if (~count_issue) begin
             count_ack <= 1'b0;
           end else if (~count_ack & ~count_hold) begin
             b_req[count_class[3:2]] <= 1'b1;
@@ -368,7 +395,7 @@ module umon_regs
   end
 
   always_ff @(posedge clk) begin
-    if ((agent_state == AGENT_IDLE) & count_request & ~count_ack & ~count_hold) begin
+    if ((agent_state == AGENT_IDLE) & count_issue & ~count_ack & ~count_hold) begin
       agent_bank <= count_class[3:2];
       agent_half <= count_half;
       b_region   <= count_region;

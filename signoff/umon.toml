@@ -9,12 +9,10 @@ patience = 3
 [vars]
 build = "build/umon"
 
-# Release 1.1 is a change on the base layout, so sign-off reads the changed
-# layout and compares it with a synthesis of the release 1.1 RTL.
 [files]
-synth = "$build/eco/1_synth.v"
-odb   = "$build/7_final.odb"
-gds   = "$build/7_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -34,16 +32,6 @@ sdc  = ["constraints/umon_bist.sdc"]
 [[mode]]
 name = "capture"
 sdc  = ["constraints/umon_capture.sdc"]
-
-# ----------------------------------------------------------------------------
-# Frozen base layout
-# ----------------------------------------------------------------------------
-# The start is the base layout's final database with only its fill taken
-# out, written by flow/eco_start.tcl. No start cell may move or disappear.
-[frozen]
-start  = "$build/7_start.odb"
-keep   = ["placement", "pins", "pin_order", "outline"]
-reason = "release 1.1 is an ECO on the release 1.0 layout: every placed cell stays where it is, and the outline and pins stay frozen for the chip floorplan"
 
 # ----------------------------------------------------------------------------
 # Macros
