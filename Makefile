@@ -17,10 +17,6 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
 
-# The base layout is release 1.0's, rebuilt from its own RTL: the files that
-# release 1.1 changed are kept under base/, the rest are shared.
-BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(wildcard base/$(file)),base/$(file),$(file)))
-
 export NUM_THREADS BUILD_DIR FLOW_SDC RTL_FILES
 
 SETTINGS  := flow/settings.tcl
@@ -29,10 +25,9 @@ LOGS      := $(BUILD_DIR)/logs
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place cts route eco final gds flow-ci checks check-floorplan ci ci-function ci-early own-checks own-checks-bad views \
-        handoff handoff-update handoff-match views-check views-check-bad check-floorplan-bad early picture route-picture targets targets-bad signoff clean FORCE \
-        eco-gds eco-start eco-change eco-timing eco-final eco-synth base-match
+        handoff handoff-update handoff-match views-check views-check-bad check-floorplan-bad early picture route-picture targets targets-bad signoff clean FORCE
 
-all: gds eco-gds
+all: gds
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -64,12 +59,11 @@ place: $(BUILD_DIR)/4_place.odb
 cts: $(BUILD_DIR)/5_cts.odb
 
 $(BUILD_DIR)/synth.sha256: FORCE
-	@scripts/base_sources.sh $(BASE_RTL_FILES)
-	$(call digest,$(BASE_RTL_FILES) flow/synth.tcl flow/synth_db.tcl $(SETTINGS))
+	$(call digest,$(RTL_FILES) flow/synth.tcl flow/synth_db.tcl $(SETTINGS))
 
 $(BUILD_DIR)/1_synth.odb: $(BUILD_DIR)/synth.sha256
-	@echo "yosys flow/synth.tcl (base) -> $(LOGS)/synth.log"
-	@RTL_FILES="$(BASE_RTL_FILES)" $(YOSYS) -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
+	@echo "yosys flow/synth.tcl -> $(LOGS)/synth.log"
+	@$(YOSYS) -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
 	$(call run_openroad,flow/synth_db.tcl,synth_db)
 
 $(BUILD_DIR)/floorplan.sha256: $(BUILD_DIR)/1_synth.odb FORCE
@@ -112,10 +106,9 @@ route: $(BUILD_DIR)/6_route.odb
 eco: $(BUILD_DIR)/6_eco.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
-eco-gds: $(BUILD_DIR)/7_final.gds
 
 $(BUILD_DIR)/route.sha256: $(BUILD_DIR)/5_cts.odb FORCE
-	$(call digest,$< flow/route.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES))
+	$(call digest,$< flow/route.tcl flow/eco_spares.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES))
 
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/route.sha256
 	$(call run_openroad,flow/route.tcl,route)
@@ -145,176 +138,6 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.sha256
 	$(call run_openroad,flow/final.tcl,final)
 
 # ------------------------------------------------------------------------------
-# Release 1.1 change on the base layout
-# ------------------------------------------------------------------------------
-
-# The base layout (stages 1 to 6) is release 1.0's, and make base-match
-# compares it with the release 1.0 checksums. The change starts from its
-# final database with only the fill taken out, which is also the start of
-# the frozen check.
-ECO_DIR    := $(BUILD_DIR)/eco
-ECO_MODES  := func shift capture bist
-eco-start: $(BUILD_DIR)/7_start.odb
-eco-change: $(BUILD_DIR)/7_route.odb
-eco-timing: $(BUILD_DIR)/7_eco.odb
-eco-final: $(BUILD_DIR)/7_final.odb
-eco-synth: $(ECO_DIR)/1_synth.v
-
-# Synthesis of the release 1.1 RTL, which the equivalence check compares the
-# changed netlist with
-$(ECO_DIR)/synth.sha256: FORCE
-	@mkdir -p $(ECO_DIR)/logs
-	$(call digest,$(RTL_FILES) flow/synth.tcl $(SETTINGS))
-
-$(ECO_DIR)/1_synth.v: $(ECO_DIR)/synth.sha256
-	@echo "yosys flow/synth.tcl (release 1.1) -> $(ECO_DIR)/logs/synth.log"
-	@BUILD_DIR=$(ECO_DIR) $(YOSYS) -c flow/synth.tcl > $(ECO_DIR)/logs/synth.log 2>&1 || { tail -40 $(ECO_DIR)/logs/synth.log; exit 1; }
-
-$(BUILD_DIR)/eco_start.sha256: $(BUILD_DIR)/6_final.odb FORCE
-	$(call digest,$< flow/eco_start.tcl $(SETTINGS))
-
-$(BUILD_DIR)/7_start.odb: $(BUILD_DIR)/eco_start.sha256
-	$(call run_openroad,flow/eco_start.tcl,eco_start)
-
-# The patch and the spare cells are made inside incremental routing, in
-# one session.
-$(BUILD_DIR)/eco_change.sha256: $(BUILD_DIR)/7_start.odb FORCE
-	$(call digest,$< flow/eco_change.tcl flow/eco_patch.tcl flow/eco_spares.tcl flow/scan.tcl $(SETTINGS) constraints/umon_func.sdc)
-
-$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/eco_change.sha256
-	$(call run_openroad,flow/eco_change.tcl,eco_change)
-	@grep -h "^eco patch\|^eco spares\|^eco: chain\|^eco change" $(LOGS)/eco_change.log
-
-# One timing round a mode on the routed change, each on the previous
-# round's database and extraction
-$(BUILD_DIR)/eco_timing.sha256: $(BUILD_DIR)/7_route.odb FORCE
-	$(call digest,$< flow/eco_timing.tcl $(SETTINGS) $(SDC_FILES))
-
-$(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/eco_timing.sha256
-	$(call run_openroad,flow/eco_timing.tcl,eco_timing_func,ECO_MODE=func ECO_INPUT=$(BUILD_DIR)/7_route ECO_OUTPUT=$(BUILD_DIR)/7_eco_func)
-	$(call run_openroad,flow/eco_timing.tcl,eco_timing_shift,ECO_MODE=shift ECO_INPUT=$(BUILD_DIR)/7_eco_func ECO_OUTPUT=$(BUILD_DIR)/7_eco_shift)
-	$(call run_openroad,flow/eco_timing.tcl,eco_timing_capture,ECO_MODE=capture ECO_INPUT=$(BUILD_DIR)/7_eco_shift ECO_OUTPUT=$(BUILD_DIR)/7_eco_capture)
-	$(call run_openroad,flow/eco_timing.tcl,eco_timing_bist,ECO_MODE=bist ECO_INPUT=$(BUILD_DIR)/7_eco_capture ECO_OUTPUT=$(BUILD_DIR)/7_eco)
-	@grep -h "^eco timing" $(foreach mode,$(ECO_MODES),$(LOGS)/eco_timing_$(mode).log)
-
-$(BUILD_DIR)/eco_final.sha256: $(BUILD_DIR)/7_eco.odb FORCE
-	$(call digest,$< flow/eco_final.tcl $(SETTINGS) $(SDC_FILES))
-
-$(BUILD_DIR)/7_final.odb: $(BUILD_DIR)/eco_final.sha256
-	$(call run_openroad,flow/eco_final.tcl,eco_final)
-
-# ------------------------------------------------------------------------------
-# Release 1.2: metal change on the release 1.1 layout
-# ------------------------------------------------------------------------------
-
-# The release 1.2 RTL and testbench are patches in eco/ on a copy of rtl/ and
-# tb/, which stay the release 1.1 design.
-R12_DIR       := $(BUILD_DIR)/r12
-R12_RTL_FILES := $(patsubst rtl/%,$(R12_DIR)/synth_src/rtl/%,$(RTL_FILES))
-
-.PHONY: r12-sources r12-synth
-
-r12-sources:
-	scripts/r12_sources.sh $(R12_DIR)/src
-
-$(R12_DIR)/synth.sha256: FORCE
-	@mkdir -p $(R12_DIR)/logs
-	$(call digest,$(RTL_FILES) eco/r12_rtl.patch scripts/r12_sources.sh flow/synth.tcl $(SETTINGS))
-
-r12-synth: $(R12_DIR)/1_synth.v
-
-$(R12_DIR)/1_synth.v: $(R12_DIR)/synth.sha256
-	@scripts/r12_sources.sh --rtl $(R12_DIR)/synth_src
-	@echo "yosys flow/synth.tcl (release 1.2) -> $(R12_DIR)/logs/synth.log"
-	@BUILD_DIR=$(R12_DIR) RTL_FILES="$(R12_RTL_FILES)" $(YOSYS) -c flow/synth.tcl > $(R12_DIR)/logs/synth.log 2>&1 || { tail -40 $(R12_DIR)/logs/synth.log; exit 1; }
-
-# The start is the rebuilt release 1.1 layout, once it matches the release
-# 1.1 checksums. The patch rewires spares in the database, the changed nets
-# are routed in a scratch copy and spliced back, and the final database and
-# views follow.
-R12_STAGES := r12-patch r12-route r12-final r12-gds
-.PHONY: e01-match $(R12_STAGES)
-
-e01-match: $(BUILD_DIR)/7_final.match
-
-$(BUILD_DIR)/7_final.match: $(BUILD_DIR)/7_final.gds base/manifest_1_1.txt
-	@sed '1,10s/^\*DATE ".*"$$/*DATE "not recorded"/' $(BUILD_DIR)/7_final.spef > $(BUILD_DIR)/7_final.handoff.spef
-	@rm -f $@
-	@status=0; for pair in umon.gds:7_final.gds umon.v:7_final.v umon.spef:7_final.handoff.spef; do \
-	  file=$${pair%%:*}; built=$$(sha256sum $(BUILD_DIR)/$${pair#*:} 2>/dev/null | cut -d' ' -f1); \
-	  committed=$$(awk -v f=$$file '$$3 == f {print $$1}' base/manifest_1_1.txt); \
-	  if [ -n "$$committed" ] && [ "$$committed" = "$$built" ]; then echo "E01 MATCH $$file $$built" | tee -a $@.new; \
-	  else echo "E01 DIFFER $$file release 1.1 $${committed:-none}, built $${built:-none}"; status=1; fi; \
-	done; [ $$status -eq 0 ] && mv $@.new $@; rm -f $@.new; exit $$status
-
-r12-patch: $(BUILD_DIR)/8_patch.odb
-r12-route: $(BUILD_DIR)/8_route.odb
-r12-final: $(BUILD_DIR)/8_final.odb
-r12-gds: $(BUILD_DIR)/8_final.gds
-
-$(BUILD_DIR)/r12_patch.sha256: $(BUILD_DIR)/7_final.match FORCE
-	$(call digest,$(BUILD_DIR)/7_final.odb $(BUILD_DIR)/umon_spares.csv flow/r12_patch.tcl flow/scan.tcl $(SETTINGS))
-
-$(BUILD_DIR)/8_patch.odb: $(BUILD_DIR)/r12_patch.sha256
-	$(call run_openroad,flow/r12_patch.tcl,r12_patch)
-	@grep -h "^r12 patch" $(LOGS)/r12_patch.log
-
-$(BUILD_DIR)/r12_route.sha256: $(BUILD_DIR)/8_patch.odb FORCE
-	$(call digest,$< $(BUILD_DIR)/r12_route_plan.txt flow/r12_route.py flow/r12_route.tcl $(SETTINGS))
-
-$(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/r12_route.sha256
-	@echo "openroad -python flow/r12_route.py prepare -> $(LOGS)/r12_prepare.log"
-	@$(OPENROAD) -python -no_init -exit flow/r12_route.py prepare > $(LOGS)/r12_prepare.log 2>&1 || { grep -v "memory leak" $(LOGS)/r12_prepare.log | tail -20; exit 1; }
-	@rm -f $(BUILD_DIR)/r12_keepouts.txt
-	@for round in 1 2 3 4; do \
-	  echo "openroad flow/r12_route.tcl (round $$round) -> $(LOGS)/r12_route_$$round.log"; \
-	  $(OPENROAD) -no_init -exit flow/r12_route.tcl > $(LOGS)/r12_route_$$round.log 2>&1 || { tail -20 $(LOGS)/r12_route_$$round.log; exit 1; }; \
-	  $(OPENROAD) -python -no_init -exit flow/r12_route.py check > $(LOGS)/r12_check_$$round.log 2>&1; status=$$?; \
-	  grep -h "^r12 route: [0-9]* corner" $(LOGS)/r12_check_$$round.log; \
-	  [ $$status -eq 0 ] && exit 0; \
-	  [ $$status -eq 3 ] || { grep -v "memory leak" $(LOGS)/r12_check_$$round.log | tail -20; exit 1; }; \
-	done; echo "r12 route: corner spacing misses left after 4 rounds" >&2; exit 1
-	@echo "openroad -python flow/r12_route.py splice -> $(LOGS)/r12_splice.log"
-	@$(OPENROAD) -python -no_init -exit flow/r12_route.py splice > $(LOGS)/r12_splice.log 2>&1 || { grep -v "memory leak" $(LOGS)/r12_splice.log | tail -20; exit 1; }
-	@grep -h "^r12 route" $(LOGS)/r12_prepare.log $(LOGS)/r12_splice.log
-
-$(BUILD_DIR)/r12_final.sha256: $(BUILD_DIR)/8_route.odb FORCE
-	$(call digest,$< flow/r12_final.tcl $(SETTINGS))
-
-# The metal guard holds the final database to the start: every cell, fill
-# included, and every shape from V5 up.
-$(BUILD_DIR)/8_final.odb: $(BUILD_DIR)/r12_final.sha256
-	$(call run_openroad,flow/r12_final.tcl,r12_final)
-	@GUARD_START=$(BUILD_DIR)/7_final.odb GUARD_DB=$@ $(OPENROAD) -no_init -exit scripts/metal_guard.tcl \
-	  > $(LOGS)/r12_guard.log 2>&1 || { tail -20 $(LOGS)/r12_guard.log; exit 1; }
-	@grep -E "^(cells_|nets_changed|GUARD)" $(LOGS)/r12_guard.log
-
-# Timing of the spare paths in each mode, for the run record; sign-off
-# judges the layout.
-.PHONY: r12-timing
-r12-timing: $(BUILD_DIR)/8_final.odb
-	@for mode in $(MODES); do \
-	  R12_MODE=$$mode $(OPENROAD) -no_init -exit flow/r12_timing.tcl > $(LOGS)/r12_timing_$$mode.log 2>&1 \
-	    || { tail -20 $(LOGS)/r12_timing_$$mode.log; exit 1; }; \
-	  grep -A4 "^r12 timing" $(LOGS)/r12_timing_$$mode.log; \
-	done
-
-# The base rebuild against the release 1.0 layout checksums, with the
-# extraction date fixed as the hand-off set writes it
-# BASE_STEM=7_final compares the changed layout instead, which must differ.
-BASE_STEM ?= 6_final
-
-base-match: $(BUILD_DIR)/$(BASE_STEM).gds
-	@test -s base/manifest.txt || { echo "base/manifest.txt not found" >&2; exit 1; }
-	@sed '1,10s/^\*DATE ".*"$$/*DATE "not recorded"/' $(BUILD_DIR)/$(BASE_STEM).spef > $(BUILD_DIR)/$(BASE_STEM).handoff.spef
-	@status=0; for pair in umon.gds:$(BASE_STEM).gds umon.v:$(BASE_STEM).v umon.spef:$(BASE_STEM).handoff.spef; do \
-	  file=$${pair%%:*}; built=$$(sha256sum $(BUILD_DIR)/$${pair#*:} 2>/dev/null | cut -d' ' -f1); \
-	  committed=$$(awk -v f=$$file '$$3 == f {print $$1}' base/manifest.txt); \
-	  if [ -n "$$committed" ] && [ "$$committed" = "$$built" ]; then echo "BASE MATCH $$file $$built"; \
-	  else echo "BASE DIFFER $$file release 1.0 $${committed:-none}, built $${built:-none}"; status=1; fi; \
-	done; exit $$status
-
-# ------------------------------------------------------------------------------
 # GDS
 # ------------------------------------------------------------------------------
 
@@ -335,16 +158,14 @@ $(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 # def2stream stamps the time of writing into the library and every structure,
 # so the merged stream is written once more with those dates zeroed. The
 # same layout then always gives the same bytes.
-# The base layout's GDS is 6_final.gds (log gds.log), the changed layout's
-# 7_final.gds (log gds_7.log).
 $(BUILD_DIR)/%_final.gds: $(BUILD_DIR)/%_final.odb $(BUILD_DIR)/klayout.lyt scripts/handoff_gds.py
-	@echo "klayout def2stream -> $(LOGS)/$(if $(filter 6,$*),gds,gds_$*).log"
+	@echo "klayout def2stream -> $(LOGS)/gds.log"
 	@GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) \
 	  -rd in_def=$(BUILD_DIR)/$*_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
 	  -rd out_file=$(BUILD_DIR)/$*_final.dated.gds -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/$(if $(filter 6,$*),gds,gds_$*).log 2>&1 || { tail -20 $(LOGS)/$(if $(filter 6,$*),gds,gds_$*).log; exit 1; }
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 	@$(KLAYOUT) -zz -rd in_file=$(BUILD_DIR)/$*_final.dated.gds -rd out_file=$(BUILD_DIR)/$*_final.partial.gds \
-	  -r scripts/handoff_gds.py >> $(LOGS)/$(if $(filter 6,$*),gds,gds_$*).log 2>&1 || { tail -20 $(LOGS)/$(if $(filter 6,$*),gds,gds_$*).log; exit 1; }
+	  -r scripts/handoff_gds.py >> $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 	@rm $(BUILD_DIR)/$*_final.dated.gds
 	@mv $(BUILD_DIR)/$*_final.partial.gds $@
 	@ls -l $@
@@ -353,7 +174,7 @@ $(BUILD_DIR)/%_final.gds: $(BUILD_DIR)/%_final.odb $(BUILD_DIR)/klayout.lyt scri
 # Targets outside sign-off
 # ------------------------------------------------------------------------------
 
-TARGETS_DB ?= $(BUILD_DIR)/8_final.odb
+TARGETS_DB ?= $(BUILD_DIR)/6_final.odb
 
 targets: $(TARGETS_DB)
 	@TARGETS_DB=$(TARGETS_DB) $(OPENROAD) -no_init -exit scripts/targets.tcl \
@@ -382,9 +203,7 @@ HANDOFF_FILES := umon.lef umon_pins.csv umon_scan.stil umon_spares.csv manifest.
                  $(foreach mode,func shift capture bist,umon_$(mode).sdc) \
                  $(foreach view,func_ss func_tt func_ff shift_ss shift_ff capture_ss capture_ff,umon_$(view)_early.lib umon_$(view)_late.lib)
 
-# The hand-off set is written from the release 1.2 layout; FINAL_STEM=7_final
-# writes release 1.1's.
-FINAL_STEM ?= 8_final
+FINAL_STEM ?= 6_final
 export FINAL_STEM
 
 views: $(BUILD_DIR)/$(FINAL_STEM).gds
@@ -438,14 +257,10 @@ SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(BUILD_DIR)
 	$(MAKE) gds
-	$(MAKE) base-match
-	$(MAKE) eco-gds eco-synth
-	$(MAKE) e01-match
-	$(MAKE) r12-gds r12-synth r12-sources
 	$(MAKE) handoff
 	@status=0; \
-	  signoff run signoff/$(DESIGN)_r12.toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)_r12 || status=1; \
-	  $(MAKE) -k targets flow-ci own-checks-r12 views-check handoff-match || status=1; \
+	  signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
+	  $(MAKE) -k targets flow-ci own-checks views-check handoff-match || status=1; \
 	  exit $$status
 
 # The rebuilt GDS, netlist and SPEF against the checksums of the committed
@@ -459,85 +274,41 @@ handoff-match:
 	  else echo "DIFFER $$file committed $${committed:-none}, built $${built:-none}"; status=1; fi; \
 	done; exit $$status
 
-# The project's own simulations: scan shift through every chain of the final
-# netlist, and the four-state check of the RTL and the synthesised netlist.
-# The scan checks read the chain report of the change, and capture is
-# compared with the synthesis of the release 1.1 RTL.
-SCAN_FINAL := --db $(BUILD_DIR)/7_final.odb --reference $(ECO_DIR)/1_synth.v --report $(BUILD_DIR)/reports/eco_scan_chains.rpt
+# The project's own checks of the final layout: scan shift and capture
+# through every chain against the synthesis, the four-state check of the
+# RTL and the synthesised netlist, the spare cells, the gate-level runs of
+# the mask hold and MASK_IGN with cell delays, and the floorplan rules.
+SCAN_FINAL := --db $(BUILD_DIR)/6_final.odb --reference $(BUILD_DIR)/1_synth.v --report $(BUILD_DIR)/reports/scan_chains.rpt
+SPARES     := $(BUILD_DIR)/umon_spares.csv
 
-own-checks: $(BUILD_DIR)/7_final.odb $(ECO_DIR)/1_synth.v
+own-checks: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/1_synth.odb
 	scripts/scan_shift.sh $(SCAN_FINAL)
 	scripts/xcheck.sh rtl
-	scripts/xcheck.sh netlist --netlist $(ECO_DIR)/1_synth.v
-	scripts/check_spares.sh --db $(BUILD_DIR)/7_final.odb --table handoff/umon_spares.csv --log $(LOGS)/check_spares.log
-	scripts/gatesim_mask.sh --netlist $(BUILD_DIR)/7_final.v --out build/checks/gatesim_mask
-	@CHECK_DB=$(BUILD_DIR)/7_final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	scripts/xcheck.sh netlist --netlist $(BUILD_DIR)/1_synth.v
+	scripts/check_spares.sh --db $(BUILD_DIR)/6_final.odb --table $(SPARES) --log $(LOGS)/check_spares.log
+	scripts/gatesim_mask.sh --netlist $(BUILD_DIR)/6_final.v --out build/checks/gatesim_mask
+	scripts/gatesim_r12.sh --netlist $(BUILD_DIR)/6_final.v --out build/checks/gatesim_r12
+	@CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
 	  > $(LOGS)/check_floorplan_final.log 2>&1 || { cat $(LOGS)/check_floorplan_final.log; exit 1; }
 	@tail -1 $(LOGS)/check_floorplan_final.log
 
-# Each own check on a deliberately bad input, which must fail.
-own-checks-bad: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/7_final.odb $(ECO_DIR)/1_synth.v
+# Each own check on a deliberately bad input, which must fail for its own
+# reason.
+own-checks-bad: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/1_synth.odb
 	! scripts/scan_shift.sh --db $(BUILD_DIR)/4_place.odb --cut 4:200
 	scripts/scan_shift.sh $(SCAN_FINAL) --break-capture u_rst_ctrl.reg_live_reg 2>&1 | tee /dev/stderr | grep "^SCAN CAPTURE FAIL: [1-9][0-9]* chains" >/dev/null
 	scripts/scan_shift.sh $(SCAN_FINAL) --out build/checks/scan_shift_off_chain --off-chain spare_99_dff1 2>&1 | tee /dev/stderr | grep "^FAIL [0-9]* flops in no chain" >/dev/null
 	! scripts/xcheck.sh rtl --break-reset
-	! scripts/xcheck.sh netlist --netlist $(ECO_DIR)/1_synth.v --break-reset
-	! scripts/check_spares.sh --db $(BUILD_DIR)/7_final.odb --table handoff/umon_spares.csv --break group --log $(LOGS)/check_spares_group.log
+	! scripts/xcheck.sh netlist --netlist $(BUILD_DIR)/1_synth.v --break-reset
+	! scripts/check_spares.sh --db $(BUILD_DIR)/6_final.odb --table $(SPARES) --break group --log $(LOGS)/check_spares_group.log
 	grep -q "^FAIL spread" $(LOGS)/check_spares_group.log
-	! scripts/check_spares.sh --db $(BUILD_DIR)/7_final.odb --table handoff/umon_spares.csv --break output --log $(LOGS)/check_spares_output.log
-	! scripts/check_spares.sh --db $(BUILD_DIR)/7_final.odb --table handoff/umon_spares.csv --break clock --log $(LOGS)/check_spares_clock.log
-	! scripts/gatesim_mask.sh --netlist $(BUILD_DIR)/1_synth.v --out build/checks/gatesim_mask_base
-	@CHECK_DB=$(BUILD_DIR)/7_final.odb CHECK_OFF_CHAIN=u_rst_ctrl.extra_flop $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
-	  > $(LOGS)/check_floorplan_off_chain.log 2>&1; status=$$?; grep "is in no chain" $(LOGS)/check_floorplan_off_chain.log && [ $$status -ne 0 ]
-	! scripts/base_sources.sh $(RTL_FILES)
-	! $(MAKE) --no-print-directory base-match BASE_STEM=7_final
-
-# ------------------------------------------------------------------------------
-# Release 1.2 checks
-# ------------------------------------------------------------------------------
-
-# The same own checks on the release 1.2 layout, against the synthesis of
-# the release 1.2 RTL, with the chain report, register map and spare table
-# that the metal change writes.
-R12_TABLE := $(BUILD_DIR)/r12_spares.csv
-SCAN_R12  := --db $(BUILD_DIR)/8_final.odb --reference $(R12_DIR)/1_synth.v --report $(BUILD_DIR)/reports/r12_scan_chains.rpt \
-             --map $(BUILD_DIR)/r12_register_map.txt
-GUARD_BAD := moved added removed resized wire
-
-.PHONY: own-checks-r12 own-checks-r12-bad
-
-own-checks-r12: $(BUILD_DIR)/8_final.odb $(R12_DIR)/1_synth.v r12-sources
-	scripts/scan_shift.sh $(SCAN_R12) --out build/checks/scan_shift_r12
-	scripts/xcheck.sh rtl --design eco/r12_design.json --out build/checks/xcheck_rtl_r12
-	scripts/xcheck.sh netlist --netlist $(R12_DIR)/1_synth.v --out build/checks/xcheck_netlist_r12
-	scripts/check_spares.sh --db $(BUILD_DIR)/8_final.odb --table $(R12_TABLE) --reserve 40 --log $(LOGS)/check_spares_r12.log
-	scripts/gatesim_r12.sh --netlist $(BUILD_DIR)/8_final.v --out build/checks/gatesim_r12
-	@CHECK_DB=$(BUILD_DIR)/8_final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
-	  > $(LOGS)/check_floorplan_r12.log 2>&1 || { cat $(LOGS)/check_floorplan_r12.log; exit 1; }
-	@tail -1 $(LOGS)/check_floorplan_r12.log
-	@GUARD_START=$(BUILD_DIR)/7_final.odb GUARD_DB=$(BUILD_DIR)/8_final.odb $(OPENROAD) -no_init -exit scripts/metal_guard.tcl \
-	  > $(LOGS)/r12_guard_check.log 2>&1 || { tail -20 $(LOGS)/r12_guard_check.log; exit 1; }
-	@tail -1 $(LOGS)/r12_guard_check.log
-
-# Each release 1.2 check on a bad input, which must fail for its own reason
-own-checks-r12-bad: $(BUILD_DIR)/8_final.odb $(R12_DIR)/1_synth.v
-	@for fault in $(GUARD_BAD); do \
-	  log=$(LOGS)/r12_guard_$$fault.log; \
-	  GUARD_START=$(BUILD_DIR)/7_final.odb GUARD_DB=$(BUILD_DIR)/8_final.odb GUARD_BAD=$$fault \
-	    $(OPENROAD) -no_init -exit scripts/metal_guard.tcl > $$log 2>&1 && { echo "metal guard passed the $$fault fault" >&2; exit 1; }; \
-	  tail -1 $$log | grep "^GUARD FAIL" || { echo "metal guard failed on $$fault for another reason" >&2; exit 1; }; \
-	done
-	! scripts/check_spares.sh --db $(BUILD_DIR)/8_final.odb --table $(R12_TABLE) --break tie-buffer --log $(LOGS)/check_spares_tie_buffer.log
+	! scripts/check_spares.sh --db $(BUILD_DIR)/6_final.odb --table $(SPARES) --break output --log $(LOGS)/check_spares_output.log
+	! scripts/check_spares.sh --db $(BUILD_DIR)/6_final.odb --table $(SPARES) --break clock --log $(LOGS)/check_spares_clock.log
+	! scripts/check_spares.sh --db $(BUILD_DIR)/6_final.odb --table $(SPARES) --break tie-buffer --log $(LOGS)/check_spares_tie_buffer.log
 	grep -q "^FAIL tie net" $(LOGS)/check_spares_tie_buffer.log
-	! scripts/check_spares.sh --db $(BUILD_DIR)/7_final.odb --table handoff/umon_spares.csv --break used-input --log $(LOGS)/check_spares_used_input.log
-	grep -q "^FAIL used" $(LOGS)/check_spares_used_input.log
-	! scripts/check_spares.sh --db $(BUILD_DIR)/8_final.odb --table $(R12_TABLE) --reserve 40 --break reserve --log $(LOGS)/check_spares_reserve.log
-	grep -q "^FAIL reserve" $(LOGS)/check_spares_reserve.log
-	scripts/gatesim_r12.sh --netlist $(BUILD_DIR)/8_final.v --break hold --out build/checks/gatesim_r12_hold 2>&1 | tee /dev/stderr | grep "^FAIL .*masks held at every core edge" >/dev/null
-	scripts/gatesim_r12.sh --netlist $(BUILD_DIR)/7_final.v --out build/checks/gatesim_r12_r11 2>&1 | tee /dev/stderr | grep "^FAIL .*STATUS.MASK_IGN reads 0" >/dev/null
-	scripts/spare_guard_bad.sh --out build/checks/spare_guard
-	scripts/scan_shift.sh $(SCAN_R12) --cut-mux --out build/checks/scan_shift_cut_mux 2>&1 | tee /dev/stderr | grep "^SCAN SHIFT FAIL: [1-9][0-9]* of 8 chains" >/dev/null
-	scripts/scan_shift.sh $(SCAN_R12) --break-mux --out build/checks/scan_shift_break_mux 2>&1 | tee /dev/stderr | grep "^SCAN CAPTURE FAIL: [1-9][0-9]* chains" >/dev/null
+	scripts/gatesim_r12.sh --netlist $(BUILD_DIR)/6_final.v --break hold --out build/checks/gatesim_r12_hold 2>&1 | tee /dev/stderr | grep "^FAIL .*masks held at every core edge" >/dev/null
+	@CHECK_DB=$(BUILD_DIR)/6_final.odb CHECK_OFF_CHAIN=u_rst_ctrl.extra_flop $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(LOGS)/check_floorplan_off_chain.log 2>&1; status=$$?; grep "is in no chain" $(LOGS)/check_floorplan_off_chain.log && [ $$status -ne 0 ]
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -578,11 +349,11 @@ flow-ci: checks check-floorplan
 
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci-function: r12-sources
-	signoff run signoff/$(DESIGN)_r12.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci-function
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci-function
 
 ci-early: $(BUILD_DIR)/4_place.odb
-	signoff run signoff/$(DESIGN)_r12.toml --early $< --out build/signoff/ci-early
+	signoff run signoff/$(DESIGN).toml --early $< --out build/signoff/ci-early
 
 ci: ci-function flow-ci ci-early
 

@@ -26,10 +26,10 @@ create_clock -name core_clk -period $core_period [get_ports clk]
 # Register clock
 # ------------------------------------------------------------------------------
 
-# Divide-by-2 of the core clock, defined on the buffer after the test mux
-# inside the divider, because the tree builder cannot start a clock on the
-# divider flop itself.
-create_generated_clock -name reg_clk -source [get_ports clk] -divide_by 2 \
+# The core clock gated on every other edge: it rises with the core clock
+# and falls half a core cycle later. It is defined on the buffer after the
+# clock gate, because the tree builder starts the register tree there.
+create_generated_clock -name reg_clk -source [get_ports clk] -edges {1 2 5} \
   [get_pins u_clk_div.u_reg_clk_buf/Y]
 
 source $umon_sdc_dir/umon_common.sdc

@@ -27,7 +27,7 @@ proc to_dbu {microns} { return [expr {round($microns * $::dbu)}] }
 set clock_port [$block findBTerm clk]
 set clock_net  [$clock_port getNet]
 
-# The divider and its test mux take the clock from an early trunk tap, and
+# The divider and its clock gate take the clock from an early trunk tap, and
 # the macro clock pins are hung on the register tree after it is built.
 set divider_pins {}
 set macro_pins {}
@@ -209,9 +209,10 @@ foreach iterm $divider_pins {
 }
 
 # The divider's output buffer drives the wire to the register tree root in
-# the middle of its sinks, so it and the mux ahead of it are upsized. The
-# tree builder would otherwise also move the buffer away from its mux.
-foreach {name master} [list u_clk_div.u_reg_clk_buf $trunk_buffer u_clk_div.u_reg_clk_mux AO22x2_ASAP7_75t_SL] {
+# the middle of its sinks, so it and the clock gate ahead of it are
+# upsized. The tree builder would otherwise also move the buffer away from
+# its gate.
+foreach {name master} [list u_clk_div.u_reg_clk_buf $trunk_buffer u_clk_div.u_reg_clk_gate ICGx2_ASAP7_75t_SL] {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || ![$inst swapMaster [$db findMaster $master]]} { error "cannot upsize $name to $master" }
 }
@@ -233,7 +234,7 @@ foreach inst [$block getInsts] {
 # them and are legalized afterwards.
 set leaf_nets [list [$root_net getName] [$gate_net getName]]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_clk_div.* [$inst getName]]} {
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} { lappend leaf_nets [$gated getName] }
   }
@@ -815,9 +816,9 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Hold repair cannot buffer the divider's outputs, which carry the register
-# clock, and stops on them, so they are left alone.
-set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells u_clk_div.*] -filter "direction == output"]]
+# Hold repair cannot buffer the register clock between the divider's clock
+# gate and its buffer, and stops on it, so those nets are left alone.
+set_dont_touch [get_nets -of_objects [get_pins {u_clk_div.u_reg_clk_gate/GCLK u_clk_div.u_reg_clk_buf/Y}]]
 set_macro_margin
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations

@@ -68,7 +68,7 @@ foreach inst [$block getInsts] {
 
 # The margins of 10 ps allow for the changed nets, which repair sees
 # without wires until the next extraction.
-set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells u_clk_div.*] -filter "direction == output"]]
+set_dont_touch [get_nets -of_objects [get_pins {u_clk_div.u_reg_clk_gate/GCLK u_clk_div.u_reg_clk_buf/Y}]]
 remove_fillers
 global_route -start_incremental
 # A later pass only sizes cells and swaps their threshold flavour or pins

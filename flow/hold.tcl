@@ -23,8 +23,9 @@ set reports $build_dir/reports
 # ------------------------------------------------------------------------------
 
 # Only this mode's constraints are loaded, so repair keeps this mode's setup
-# slack. The divider's outputs carry the register clock and stay untouched.
-set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells u_clk_div.*] -filter "direction == output"]]
+# slack. The register clock nets behind the divider's clock gate stay
+# untouched.
+set_dont_touch [get_nets -of_objects [get_pins {u_clk_div.u_reg_clk_gate/GCLK u_clk_div.u_reg_clk_buf/Y}]]
 estimate_parasitics -placement
 report_mode_slack $mode before
 

@@ -15,43 +15,7 @@ set_dont_use_cells
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
-# ------------------------------------------------------------------------------
-# Register clock source
-# ------------------------------------------------------------------------------
-
-# The timer treats the nets from the divider flop to the clock mux as clock
-# nets, which repair leaves alone, so every data load on them is moved
-# behind a buffer and the clock path keeps one load per net.
-set mux [$block findInst u_clk_div.u_reg_clk_mux]
-set path_pin [$mux findITerm B1]
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_$primary_suffix]
-set split 0
-while {$path_pin ne ""} {
-  set net [$path_pin getNet]
-  set driver [[$net getFirstOutput] getInst]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && $iterm ne $path_pin} { lappend loads $iterm }
-  }
-  if {[llength $loads]} {
-    set buffer [odb::dbInst_create $block $buffer_master u_clk_div.data_buf_$split]
-    set data_net [odb::dbNet_create $block u_clk_div.data_$split]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $data_net
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $data_net
-    }
-    incr split
-  }
-  set path_pin [expr {[regexp {^(SDF|DFF)} [[$driver getMaster] getName]] ? "" : [$driver findITerm A]}]
-}
-puts "divider clock path: $split nets split from their data loads"
-
-# Supplies first: global_connect skips cells marked dont_touch.
 global_connect
-set divider_buffers [get_cells -quiet u_clk_div.data_buf_*]
-if {[llength $divider_buffers]} { set_dont_touch $divider_buffers }
 
 # ------------------------------------------------------------------------------
 # Global placement

@@ -18,6 +18,18 @@ set block   [ord::get_db_block]
 set reports $build_dir/reports
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# The spare groups go into free sites after the tree, so that the next
+# change can be made in metal alone. Their cells and tie nets are kept from
+# repair, which would otherwise buffer the tie nets.
+source [file join [file dirname [info script]] eco_spares.tcl]
+foreach net [$block getNets] {
+  if {[string match spare_*_low [$net getName]]} { $net setDoNotTouch 1 }
+}
+
+# ------------------------------------------------------------------------------
 # Layers
 # ------------------------------------------------------------------------------
 

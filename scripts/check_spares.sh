@@ -7,7 +7,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-database=build/umon/7_final.odb
+database=build/umon/6_final.odb
 table=handoff/umon_spares.csv
 fault=""
 reserve=""

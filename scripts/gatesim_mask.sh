@@ -7,7 +7,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-netlist=build/umon/7_final.v
+netlist=build/umon/6_final.v
 out=build/checks/gatesim_mask
 
 usage() {

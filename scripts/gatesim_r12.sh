@@ -7,7 +7,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-netlist=build/umon/8_final.v
+netlist=build/umon/6_final.v
 out=build/checks/gatesim_r12
 break_mode=
 

@@ -25,10 +25,11 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-# FINAL_STEM=8_final hands off the release 1.2 layout, with its own chain
-# report and spare table.
-stem=${FINAL_STEM:-7_final}
+# FINAL_STEM=7_final and 8_final hand off the release 1.1 and 1.2 layouts,
+# built at their own commits, with their own chain reports and spare tables.
+stem=${FINAL_STEM:-6_final}
 case "$stem" in
+  6_final) chains=$build/reports/scan_chains.rpt; spares=$build/umon_spares.csv ;;
   7_final) chains=$build/reports/eco_scan_chains.rpt; spares=$build/umon_spares.csv ;;
   8_final) chains=$build/reports/r12_scan_chains.rpt; spares=$build/r12_spares.csv ;;
   *)       fail_stem=1 ;;
@@ -52,7 +53,7 @@ for tool in openroad python3 sha256sum timeout git; do
   command -v "$tool" >/dev/null || fail "$tool not found"
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-[ -z "${fail_stem:-}" ] || fail "FINAL_STEM must be 7_final or 8_final, not $stem"
+[ -z "${fail_stem:-}" ] || fail "FINAL_STEM must be 6_final, 7_final or 8_final, not $stem"
 export FINAL_STEM=$stem HANDOFF_SCAN_DB=$build/$stem.odb HANDOFF_SCAN_REPORT=$chains
 for file in "$build/$stem.odb" "$build/$stem.spef" "$build/$stem.v" "$build/$stem.gds" \
             "$chains" "$spares" flow/umon_pins.csv; do

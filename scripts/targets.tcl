@@ -4,7 +4,7 @@
 # ==============================================================================
 
 # Run on a database, by default the final one:
-#   TARGETS_DB=build/umon/8_final.odb openroad -no_init -exit scripts/targets.tcl
+#   TARGETS_DB=build/umon/6_final.odb openroad -no_init -exit scripts/targets.tcl
 # TARGETS_SKEW_PS and TARGETS_MACRO_SLACK_PS override those two limits.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
@@ -32,7 +32,7 @@ proc limit {variable default} {
 # Design
 # ------------------------------------------------------------------------------
 
-set database [limit TARGETS_DB $build_dir/8_final.odb]
+set database [limit TARGETS_DB $build_dir/6_final.odb]
 load_libraries
 read_db $database
 set block [ord::get_db_block]

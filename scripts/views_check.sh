@@ -46,8 +46,8 @@ for tool in openroad sta python3 timeout; do
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 # FINAL_STEM=8_final checks the views against the release 1.2 layout.
-netlist=$build/${FINAL_STEM:-7_final}.v
-spef=$build/${FINAL_STEM:-7_final}.spef
+netlist=$build/${FINAL_STEM:-6_final}.v
+spef=$build/${FINAL_STEM:-6_final}.spef
 for file in "$netlist" "$spef" "$views/umon.lef" "$views/umon_pins.csv"; do
   [ -s "$file" ] || fail "$file not found"
 done
