@@ -385,10 +385,11 @@ ignored.
 
 The block waits for the allocator to finish, holds the sample ports not
 ready from the edge after the request, and lets the samples in flight and a
-pending count read complete. The test then takes the macros. Afterwards the
-tag macros are initialized again (64 cycles), every count of both regions
-is cleared and STATUS.SEQ increases. The way masks keep their values, so
-the slices can keep running through a test. A count read made during the
+pending count read complete. The test then takes the macros. The tag
+macros are initialized again (64 cycles) as soon as their own 640
+operations end, while the counter macros are still tested. Afterwards every
+count of both regions is cleared and STATUS.SEQ increases. The way masks
+keep their values, so the slices can keep running through a test. A count read made during the
 test is held and returns zero after it (*Bussum-UMON ports and registers*,
 section 7).
 

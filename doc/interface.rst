@@ -146,9 +146,9 @@ A sample is transferred on a core edge at which both ``smpN_valid`` and
 high and wait, and may change the sample only after it has been transferred.
 
 ``smpN_ready`` is low while the core domain is in reset, during the
-initialization sweep that follows every core reset and every memory test,
-and from the edge after a memory test is started until the test and its
-sweep have finished. It is also low while the port's skid buffer is full.
+initialization sweep that follows every core reset, and from the edge after
+a memory test is started until the test has finished. It is also low while
+the port's skid buffer is full.
 
 2.4 Way masks
 -------------
@@ -326,9 +326,10 @@ south     M5     128-129    260.268-260.508   ``axi_awaddr[0:1]``
 -------------------
 
 Each domain has its own reset input. Both are asserted asynchronously and
-may be asserted between clock edges. Inside the block, assertion and release
-are both moved onto clock edges, so every output changes only on an edge of
-its own clock.
+may be asserted between clock edges. Either reset may be as short as one
+core cycle, with the same effect as a longer one. Inside the block,
+assertion and release are both moved onto clock edges, so every output
+changes only on an edge of its own clock.
 
 The table below gives what each reset does. Cycles are core cycles.
 
@@ -341,10 +342,13 @@ Reset                  Effect
                        register block takes its reset and the AXI4-Lite ready
                        and valid outputs and ``axi_phase`` fall, and then
                        stops low. Samples in flight are lost, and all counts
-                       read zero afterwards. The way masks return to all
-                       ones and MASK_HOLD clears, so the allocator drives
-                       the masks again until firmware sets the hold and
-                       writes them anew. MASK_IGN clears.
+                       read zero afterwards. The way masks are all ones
+                       from the second core edge after the assertion. A
+                       mask that a MASK write or an allocation loads on the
+                       first is driven for that one cycle. MASK_HOLD
+                       clears, so the allocator drives the masks again
+                       until firmware sets the hold and writes them anew.
+                       MASK_IGN clears.
 ``core_rst_n`` high    The register clock starts first. The core logic leaves
                        reset eight core cycles after the internal reset
                        synchronizer releases, after the register block has
@@ -376,9 +380,9 @@ rises is accepted and completed normally.
 4.1 Access rules
 ----------------
 
-Registers are 32 bits wide and word aligned. The two low address bits and
-the byte strobes of reads are ignored. A write updates only the bytes whose
-strobes are set. Reads of unmapped addresses return zero, writes to them and
+Registers are 32 bits wide and word aligned. The two low address bits are
+ignored on reads and writes. A write updates only the bytes whose strobes
+are set. Reads of unmapped addresses return zero, writes to them and
 to read-only registers are ignored, and every response is OKAY. Such writes
 leave STATUS.MASK_IGN unchanged. Only a MASK write that is ignored because
 MASK_HOLD is 0 sets it (section 4.8).
@@ -400,27 +404,30 @@ on the same edge return the value before the write. Count reads take longer
 
 The registers are listed below.
 
-==============  ==========  ======  ============  ============================
-Address         Name        Access  Reset         Function
-==============  ==========  ======  ============  ============================
-0x000           CTRL        RW      0x0000_0000   Control
-0x004           INTERVAL    RW      0x0001_0000   Interval length in core
-                                                  cycles
-0x008           CLASS_EN    RW      0x0000_FFFF   Classes that are counted
-0x00C           STATUS      RO      --            Region, busy flags,
-                                                  ignored MASK write,
-                                                  revision, interval
-                                                  sequence count
-0x010           BIST_STAT   RO      0x0000_0000   Memory test results
-0x100 + 4c      MASK[c]     RW      0x0000_FFFF   Way mask of class c,
-                                                  c = 0 to 15, writable
-                                                  while MASK_HOLD is 1
-0x400 + 0x40r   MISS[r][c]  RO      --            Miss count of class c in
-+ 4c                                              region r
-0x800 + 0x400r  HIT[r][c]   RO      --            Hit count of class c at
-+ 0x40c + 4p    [p]                               stack position p in
-                                                  region r, p = 0 to 15
-==============  ==========  ======  ============  ============================
+==============  ==========  ======  ================  ============================
+Address         Name        Access  Reset             Function
+==============  ==========  ======  ================  ============================
+0x000           CTRL        RW      0x0000_0000       Control
+0x004           INTERVAL    RW      0x0001_0000       Interval length in core
+                                                      cycles
+0x008           CLASS_EN    RW      0x0000_FFFF       Classes that are counted
+0x00C           STATUS      RO      --                Region, busy flags,
+                                                      ignored MASK write,
+                                                      revision, interval
+                                                      sequence count
+0x010           BIST_STAT   RO      0x0000_0000 at    Memory test results
+                                    a core reset. A
+                                    register reset
+                                    keeps it
+0x100 + 4c      MASK[c]     RW      0x0000_FFFF       Way mask of class c,
+                                                      c = 0 to 15, writable
+                                                      while MASK_HOLD is 1
+0x400 + 0x40r   MISS[r][c]  RO      --                Miss count of class c in
++ 4c                                                  region r
+0x800 + 0x400r  HIT[r][c]   RO      --                Hit count of class c at
++ 0x40c + 4p    [p]                                   stack position p in
+                                                      region r, p = 0 to 15
+==============  ==========  ======  ================  ============================
 
 4.3 CTRL
 --------
@@ -467,14 +474,19 @@ hold it wants to keep, for example 0x6 while the masks are pinned.
 INTERVAL holds the interval length in core cycles. A value below 4,096 is
 stored as 4,096, and reads return the stored value. A new value applies to
 the interval that is running, from the next core cycle. If the running
-interval is already longer than the new value, it ends at once.
+interval is already longer than the new value, it ends at once. While a
+memory test holds the timer, such an interval ends on the first edge at
+which the timer runs again.
 
 4.5 CLASS_EN
 ------------
 
 Bit c (c = 0 to 15) enables class c. A sample of a disabled class is
-transferred at its port and discarded at intake, so it changes no count.
-Bits 31:16 are reserved and read as 0.
+transferred at its port and discarded at intake, so it changes no count. A
+write performed at register edge r, or a register reset that takes effect
+there, applies to every sample transferred at core edge r + 1 or later, and
+to an earlier one still held in its port after core edge r + 1. Bits 31:16
+are reserved and read as 0.
 
 4.6 STATUS
 ----------
@@ -600,8 +612,10 @@ starts on the region that was current. A sample is counted in the region
 that is current when its count is read for the increment, so samples in
 flight at an interval end are counted in whichever interval the pipeline
 reaches them in. The timer starts after the initialization sweep, with
-region 0 current and both regions zero, and holds from the start of a memory
-test to the end of the sweep that follows it.
+region 0 current and both regions zero. It holds from the edge after the one
+that takes a memory test request, and runs again from the edge after
+``bist_done`` rises. An interval that ends on the edge that takes the
+request still ends there, and the test waits for its allocation.
 
 An interval end that falls due while the allocator is still running waits
 until the allocator has finished. The minimum interval of 4,096 cycles is
@@ -615,10 +629,12 @@ count read returns every increment written up to and including the core
 edge on which the read samples the counter bank. Where a read and an
 increment of the same count meet on that edge, the read returns the new
 count. A count read takes at most 24 register cycles from the address
-transfer to ``axi_rvalid`` when no memory test is running. Without
-contention, a count read transferred at register edge a samples the bank at
-core edge a + 2 (two core edges after a). It then observes every sample that
-was transferred at core edge a - 4 or earlier. Increments take the read port
+transfer to ``axi_rvalid`` when no memory test or initialization sweep is
+running. A count read transferred during the sweep completes within 24
+register cycles of the sweep's end. Without contention, a count read
+transferred at register edge a samples the bank at core edge a + 2 (two
+core edges after a). It then observes every sample that was transferred at
+core edge a - 4 or earlier. Increments take the read port
 first, so a read whose cycle is taken by an increment samples the bank one or
 more cycles later, and observes every increment written up to then. Where a
 firmware read and an allocator read wait for the same free cycle of a bank,
@@ -629,8 +645,8 @@ idle block, and every bank keeps serving the allocator in turn.
 
 A count read that is pending when a memory test is started completes before
 the test takes the macros. A count read transferred while a test is running
-is held and completes after the test and its sweep, and returns zero,
-because the test clears the counts.
+is held and completes after the test, and returns zero, because the test
+clears the counts.
 
 5.4 Throughput and latency
 --------------------------
@@ -707,9 +723,11 @@ A request is taken at the core edge after it is seen. The block then waits
 until the allocator is idle, holds the sample ports not ready, and lets the
 samples in flight and a pending count read complete. The test then takes the
 macros. The tag macros need 640 operations and the counter macros 1,280.
-After the test the tag macros are initialized again (64 cycles), every count
-of both regions is cleared, SEQ increases, and ``bist_done`` rises. The way
-masks keep their values through a test. Because a CTRL write with byte
+The tag macros are initialized again (64 cycles, STATUS.INIT_BUSY high) as
+soon as their own 640 operations end, while the counter macros are still
+tested. After the test every count of both regions is cleared, SEQ
+increases, and ``bist_done`` rises. The way masks keep their values through
+a test, and STATUS.REGION is left as it is. Because a CTRL write with byte
 strobe 0 set also writes MASK_HOLD, a test started by writing CTRL = 0x1
 clears MASK_HOLD, and one started by writing 0x3 keeps it. Neither changes
 MASK_IGN, and a test started by writing 0x5 or 0x7 also clears the flag. A
@@ -717,15 +735,18 @@ run from an idle block finishes in under 1,500 core cycles.
 
 The mask registers take no part in the initialization sweep, so MASK and
 CTRL writes are performed whenever the slave takes them, also during a test
-and during the sweep after a core reset or a test. No accepted write is
-lost. MASK_IGN therefore sets and clears during a test and a sweep as at any
-other time.
+and during the sweep after a core reset. No accepted write is lost.
+MASK_IGN therefore sets and clears during a test and a sweep as at any other
+time.
 
 A rising edge on ``bist_start`` is taken at the core edge where the pin is
 first sampled high. A write of CTRL.BIST_START is taken at the core edge
 after the write is performed. The sample ports are not ready from the
-following edge. A request made during the initialization sweep is held and
-runs after the sweep, and a request made while a test runs is ignored.
+following edge. A request taken during the initialization sweep is held
+and runs after the sweep, and keeps the sample ports not ready from the
+sweep into the test. A request taken while another is pending or a test
+runs, up to and including the core edge at which ``bist_done`` rises, is
+ignored, and one taken after that edge starts a test.
 
 ``bist_done`` and ``bist_pass`` fall when a test starts. ``bist_done`` rises
 at its end, and ``bist_pass`` rises with it if no macro failed. Both then
@@ -772,8 +793,10 @@ CTRL write and MASK write on one edge       Never on one edge, because the
                                             A MASK write sees MASK_HOLD as
                                             left by the CTRL writes performed
                                             before it
-MASK write and a core reset on one core     The reset wins, and the masks are
-edge                                        all ones
+MASK write and a core reset on one core     The written mask is driven for
+edge                                        one cycle. The masks are all ones
+                                            from the second core edge after
+                                            the assertion (section 3.1)
 Ignored MASK write and a CTRL write with    Never on one edge, because the
 IGN_CLR set                                 slave takes one write at a time.
                                             MASK_IGN shows the later of the

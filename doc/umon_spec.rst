@@ -150,10 +150,11 @@ classes each                                                             32-bit 
 
 Way w of a set occupies bits 16w + 15 to 16w of the word, with its partial
 tag in the upper 12 bits and its stack position in the lower 4. Partial tag
-0 marks an empty way. After a core reset and after each memory test an
-initialization sweep writes every set of every tag macro (empty tags, way w
-at position w), taking 64 cycles with all macros in parallel. The design
-never relies on the power-up contents of a macro.
+0 marks an empty way. After a core reset, and at the end of the tag
+macros' part of each memory test, an initialization sweep writes every set
+of every tag macro (empty tags, way w at position w), taking 64 cycles with
+all macros in parallel. The design never relies on the power-up contents of
+a macro.
 
 3.3 Count words
 ---------------
@@ -467,8 +468,10 @@ address, data background and control to a collar at each macro, and each
 collar compares the read data against the solid background and keeps a
 sticky fail flag. The tag macros finish after 640 operations and the counter
 macros after 1,280, so a run takes under 1,500 cycles against the limit of
-20,000. The collars add a mux level and no cycle to the engine and counter
-loops. The sequence around a run is given in *Bussum-UMON ports and
+20,000. The tag macros are initialized again (64 cycles, STATUS.INIT_BUSY
+high) as soon as their own 640 operations end, while the counter macros are
+still tested. The collars add a mux level and no cycle to the engine and
+counter loops. The sequence around a run is given in *Bussum-UMON ports and
 registers*, section 7.
 
 11 Rules between units

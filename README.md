@@ -198,9 +198,6 @@ Known weaknesses, none of them a failed check:
   `tests/faults/ign_clear_strobe.patch` stands in for one in release 1.2.
 - The command allows 12 bench runs, all used by release 1.0, so the tests
   of releases 1.1 and 1.2 run inside existing runs and share their verdicts.
-- A core reset asserted between a MASK write's register edge and the core
-  edge that loads it shows the written mask for one core cycle before the
-  masks turn to all ones. The bench accepts that.
 - The gate-level runs are zero-delay. The release 1.2 run leaves out an
   ignored write without strobes, a CTRL write without strobe 0, CTRL values
   0x4, 0x5 and 0x7, a memory test and same-edge cases, which the RTL bench
