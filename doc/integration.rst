@@ -297,8 +297,9 @@ about 173 mA at TT (0.7 V, s06).
 =======
 
 The chip drives ``clk`` at the block's pin, at the end of the cluster's
-clock spine. The register clock (``reg_clk``) is ``clk`` divided by two
-inside the block. The insertion delays below are taken from the ``clk``
+clock spine. The register clock (``reg_clk``) is ``clk`` passed by a clock
+gate on every other edge inside the block, high for the first half of that
+core cycle. The insertion delays below are taken from the ``clk``
 pin on the final extraction in functional mode (s06, layout r15), as the
 mean of early and late arrival at each register. The port registers are
 those on the functional port paths (469 core and 111 register clock
@@ -500,9 +501,6 @@ check.
   cells' pins and no device was extracted (s06).
 * The macros have a typical timing view only, timed at every corner with a
   10% derate.
-* RTL simulation derives the register clock from a flip-flop, so
-  cross-domain latencies in RTL differ from the delayed netlist by one
-  register cycle. The handshakes hold in both.
 * Scan capture is not at speed (section 6).
 * The views' setup and hold requirements are single values, measured with
   an ideal edge at each input pin. A top that drives an input with a slow

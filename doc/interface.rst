@@ -127,8 +127,10 @@ accepts every access as unprivileged and secure.
 ----------
 
 The block has one clock input. The register clock (``reg_clk``) is ``clk``
-divided by two inside the block. Its rising edges coincide with every other
-rising edge of ``clk``, so every register-clock edge is also a core edge.
+passed by a clock gate on every other rising edge inside the block, and is
+high for the first half of that core cycle. Its rising edges coincide with
+every other rising edge of ``clk``, so every register-clock edge is also a
+core edge.
 ``axi_phase`` marks the core cycle that ends with a register-clock edge, so a
 neighbour on the core clock can run the AXI4-Lite master with ``axi_phase``
 as its clock enable. In the rest of this document a *core edge* is a rising

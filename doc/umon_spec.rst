@@ -205,8 +205,9 @@ Clock         Source                                      Period           Use
 ============  ==========================================  ===============  ===========================
 ``core_clk``  Port ``clk``                                1.25 ns (10 ns   Everything except the
                                                           in shift mode)   register block
-``reg_clk``   Divide-by-2 flip-flop in ``umon_clk_div``,  2.5 ns           AXI4-Lite slave and
-              defined on the buffer after the test mux                     registers
+``reg_clk``   ``clk`` through the clock gate in           2.5 ns           AXI4-Lite slave and
+              ``umon_clk_div``, open on every other edge,                  registers
+              defined on the buffer after the gate
 ============  ==========================================  ===============  ===========================
 
 The register clock is synchronous with the core clock, so transfers between
@@ -237,7 +238,8 @@ stops. The sequence is given below.
 3. The divider runs on for six core cycles. The register synchronizer, which
    takes either reset, has been cleared, so the register block takes its
    reset on the following register edges and its AXI4-Lite outputs fall.
-4. The divider is then held low, and the register clock stops.
+4. The divider's clock gate is then held closed, and the register clock stops
+   low.
 5. ``core_rst_n`` rises. The core synchronizer releases two edges later, and
    the divider starts at once.
 6. The core logic leaves reset eight core cycles after the synchronizer,
@@ -271,8 +273,9 @@ capture   ``test_mode`` 1, ``scan_en`` 0              ``core_clk`` 10 ns on
 ========  ==========================================  =========================
 
 Capture is for stuck-at patterns only. With ``test_mode`` high the clock
-mux in the divider feeds ``clk`` to the register domain and the clock gates
-are held open, so at speed the register block would run undivided. At-speed
+gate in the divider passes every edge of ``clk`` to the register domain and
+the clock gates are held open, so at speed the register block would run
+undivided. At-speed
 capture is therefore not offered.
 
 5 Ports

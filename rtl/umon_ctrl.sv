@@ -188,7 +188,7 @@ module umon_ctrl (
   // Interval timer
   // --------------------------------------------------------------------------
 
-  // The timer holds from a test request to the end of the sweep after it.
+  // The timer holds from the edge after a taken test request until the test ends.
   assign timer_run = (state == IDLE) & ~bist_busy;
   assign timer_due = elapsed >= interval_limit;
 

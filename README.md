@@ -228,9 +228,6 @@ Known weaknesses, none of them a failed check:
   register nearest that mean, so the `axi_phase` output is the worst setup
   path.
 - The bench's fault runs assume 8 engines.
-- RTL simulation derives the register clock from a flip-flop, so
-  cross-domain latencies differ from the delayed netlist by one register
-  cycle; the handshakes hold.
 - DRC ran on 141 of the 704 windows, as the command samples them. The kit
   has no LVS deck and no antenna rules (metal traced to the pins only).
 - The capture test is a zero-delay simulation of one edge against the
