@@ -25,7 +25,7 @@
   "bench": {"top": "umon_tb", "files": ["tb/umon_model.sv", "tb/models/fakeram7_64x256.sv", "tb/models/fakeregfile_128x64.sv", "tb/umon_tb.sv"],
             "inc": [], "data": [], "seconds": 10,
             "plusargs": ["+test=traffic", "+test=workload", "+test=single_class", "+test=latency",
-                         "+test=bank_load", "+test=flip", "+test=core_reset,ignore_reset", "+test=reg_reset", "+test=bist,ignore_bist",
+                         "+test=bank_load", "+test=flip", "+test=core_reset,ignore_reset", "+test=reg_reset,count_reset,reg_reset_write", "+test=bist,ignore_bist,bist_boundary",
                          "+test=bist_fault +mem_fault=g_engine[5].u_engine.g_tag[1]", "+test=bist_fault +mem_fault=u_count.u_macro", "+test=axi,mask_hold,mask_write,mask_reset,mask_edges,ignore_set,ignore_clear"]},
   "spec": "doc/umon_spec.rst",
   "model": "tb/umon_model.sv",

@@ -232,3 +232,19 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/skid_overrun.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ign_clear_strobe.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reg_reset_ungated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/count_wait_ack_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reg_clk_from_flop.patch"
+fails = "bench"

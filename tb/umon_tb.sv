@@ -2333,6 +2333,335 @@ module umon_tb;
       check_mask_registers();
     endtask
 
+    // -----------------------------------------------------------------------
+    // Register resets meeting writes and count reads
+    // -----------------------------------------------------------------------
+
+    // Register reset whose handshake outputs fall at register edge r. It
+    // falls between edges r - 2 + late and r - 1 + late and is held for
+    // three cycles. Returns the first edge from r on after which a sample
+    // port was not ready, or 0.
+    task automatic reset_for_edge(longint r, int late, output longint closed_edge);
+      longint fall_after;
+      fall_after  = r - 2 + late;
+      closed_edge = 0;
+      if (r % 2 != register_edges_parity() || cycle >= fall_after) begin
+        fail($sformatf("bench: register reset for edge %0d not placed", r));
+      end
+      while (cycle < fall_after - 1) begin
+        step(1);
+      end
+      between_edges();
+      reg_rst_n      = 1'b0;
+      axi_checks_on  = 1'b0;
+      phase_check_on = 1'b0;
+      model.register_reset();
+
+      for (int k = 0; k < 48; k++) begin
+        step(1);
+        if (k == 3) begin
+          reg_rst_n = 1'b1;
+          axi_abort();
+          response_ready_percent = 100;
+        end
+        if (cycle >= r && closed_edge == 0 && (smp0_ready !== 1'b1 || smp1_ready !== 1'b1)) begin
+          closed_edge = cycle;
+        end
+      end
+      monitors_on(1'b1);
+    endtask
+
+    // Write transferred two core edges before the register reset takes
+    // effect, so that it would be performed on that edge
+    task automatic write_into_reset(axi_access write, int late, output longint performed,
+                                    output longint closed_edge);
+      performed = cycle + 10;
+      if (performed % 2 != register_edges_parity()) begin
+        performed++;
+      end
+      write.at_edge = performed - 2;
+      write_queue.push_back(write);
+      reset_for_edge(performed, late, closed_edge);
+      if (write.address_edge != write.at_edge || !write.dropped) begin
+        fail($sformatf("write to 0x%03h transferred at edge %0d %s, the register reset took effect at edge %0d",
+                       write.address, write.address_edge, write.dropped ? "dropped" : "completed",
+                       performed));
+      end
+    endtask
+
+    // Writes that a register reset drops on the edge at which they would be
+    // performed, and the defaults reaching the core from that edge
+    task automatic run_reg_reset_write();
+      int unsigned  hits [NUM_CLASSES][NUM_WAYS];
+      axi_access    write;
+      status_t      status;
+      axi_access    access;
+      logic [31:0]  data;
+      logic [43:0]  address;
+      longint       performed;
+      longint       closed_edge;
+      longint       target;
+      longint       change_edge;
+      longint       completion;
+      longint       period_offset;
+      longint       predicted;
+      longint       length;
+      int unsigned  misses;
+      start_up();
+
+      // MASK write with the hold set
+      for (int late = 0; late < 2; late++) begin
+        ctrl_write(32'h2);
+        write = mask_access(6 + 3 * late, (late == 0) ? 32'h0000_1234 : 32'h0000_0F0F, 4'h3);
+        write_into_reset(write, late, performed, closed_edge);
+        step(4);
+        if (mask_events.size() > 0) begin
+          fail($sformatf("MASK write dropped by the register reset at edge %0d changed way_mask at edge %0d:%s",
+                         performed, mask_events[0].at,
+                         mask_difference(mask_events[0].value, pack_masks(model.masks))));
+          for (int c = 0; c < NUM_CLASSES; c++) begin
+            model.masks[c] = mask_seen[16*c +: 16];
+          end
+          mask_events.delete();
+        end
+        check_ctrl();
+        check_mask_registers();
+        check_status_quiet();
+      end
+
+      // Samples after the reset are judged with the default CLASS_EN
+      for (int late = 0; late < 2; late++) begin
+        set_class_enable(16'h7FFF);
+        target = cycle + 10;
+        if (target % 2 != register_edges_parity()) begin
+          target++;
+        end
+        for (int k = 0; k < 4; k++) begin
+          address = make_address(6'(random_below(NUM_SETS)), 12'h800 + 12'(8 * late + k), random64());
+          send(k % 2, 15, address, target + 1 + k / 2);
+        end
+        reset_for_edge(target, late, closed_edge);
+        settle();
+        read_count(model.region, 15, MISS_POSITION, misses);
+        if (misses !== model.expected_count(model.region, 15, MISS_POSITION)) begin
+          fail($sformatf("class 15 samples transferred at edges %0d and %0d, after the register reset at edge %0d, judged by the old CLASS_EN: miss count %0d, expected %0d",
+                         target + 1, target + 2, target, misses,
+                         model.expected_count(model.region, 15, MISS_POSITION)));
+        end
+        check_read(ADDR_CLASS_EN, CLASS_EN_DEFAULT);
+      end
+      if (model.expected_count(model.region, 15, MISS_POSITION) != 8) begin
+        fail("bench: class 15 samples after the register resets not all misses");
+      end
+
+      // INTERVAL write of the minimum, 4,300 cycles into an interval of the
+      // default length
+      for (int late = 0; late < 2; late++) begin
+        while (cycle < interval_start + 4300 + 100 * late - 12) begin
+          step(1);
+        end
+        write = make_access(1'b1, ADDR_INTERVAL, INTERVAL_MINIMUM, 4'hF);
+        write_into_reset(write, late, performed, closed_edge);
+        step(100);
+        read_status(status, access);
+        if (status.seq !== 16'(model.seq) || status.region !== 1'(model.region)) begin
+          fail($sformatf("INTERVAL write dropped by the register reset at edge %0d, %0d cycles into the interval, ended it: SEQ %0d, expected %0d",
+                         performed, performed - interval_start, status.seq, model.seq));
+          flip_low  = performed;
+          flip_high = access.response_edge;
+          model.flip(flip_low, flip_high);
+          interval_start = performed;
+          allocation_done(4000);
+        end
+        check_read(ADDR_INTERVAL, INTERVAL_DEFAULT);
+      end
+
+      // Allocation two core edges after the reset. The curves are the same
+      // in every interval, so the allocation takes the same time each time.
+      end_interval_now();
+      wait_flip(24);
+      allocation_done(700);
+      random_curves(hits, 8);
+      hits[2][0] = 30;
+      curve_traffic(hits);
+      settle();
+      wait_flip(16);
+      resolve_flip();
+      model.allocate();
+      check_allocation(flip_low, 700, change_edge);
+      completion = change_edge;
+      curve_traffic(hits);
+      settle();
+      scramble_masks(1'b0);
+      wait_flip(16);
+      resolve_flip();
+      model.allocate();
+      check_allocation(flip_low, 700, change_edge);
+      period_offset = change_edge - completion - 4096;
+      completion    = change_edge;
+      if (change_edge == 0 || period_offset < -2 || period_offset > 2) begin
+        fail("bench: allocation completion not repeatable");
+      end
+
+      // Every mask pinned to 0xFF00, and the completion edge put on a
+      // register edge
+      curve_traffic(hits);
+      settle();
+      ctrl_write(32'h2);
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        mask_write(c, 32'h0000_7F00);
+      end
+      predicted = completion + 4096 + period_offset;
+      if (predicted % 2 != register_edges_parity()) begin
+        predicted++;
+      end
+      length = predicted - completion - period_offset;
+      set_interval(32'(length));
+      if (cycle > predicted - 16) begin
+        fail("bench: no time left for the register reset before the allocation");
+      end
+      reset_for_edge(predicted - 2, 0, closed_edge);
+      while (cycle < predicted + 24) begin
+        step(1);
+      end
+      model.flip(predicted - 1024, predicted);
+      model.allocate();
+      if (pack_masks(model.masks) === {16{16'hFF00}}) begin
+        fail("bench: allocation gives the pinned masks");
+      end
+      if (mask_events.size() != 1 || mask_events[0].at != predicted ||
+          mask_seen !== pack_masks(model.masks)) begin
+        fail($sformatf("allocation completing at edge %0d, two core edges after the register reset at edge %0d, %s; it must load its masks, the reset having cleared MASK_HOLD",
+                       predicted, predicted - 2,
+                       (mask_events.size() == 0) ? "kept the held masks" :
+                       $sformatf("changed way_mask %0d times, first at edge %0d:%s", mask_events.size(),
+                                 mask_events[0].at,
+                                 mask_difference(mask_seen, pack_masks(model.masks)))));
+        for (int c = 0; c < NUM_CLASSES; c++) begin
+          model.masks[c] = mask_seen[16*c +: 16];
+        end
+      end
+      mask_events.delete();
+      check_ctrl();
+      check_mask_registers();
+      check_status_quiet();
+
+      // Memory test request. A test would close the sample ports at once.
+      for (int late = 0; late < 2; late++) begin
+        write = make_access(1'b1, ADDR_CTRL, 32'h1, 4'h1);
+        write_into_reset(write, late, performed, closed_edge);
+        if (closed_edge != 0) begin
+          fail($sformatf("CTRL = 0x1 write dropped by the register reset at edge %0d started a memory test: sample ports not ready after edge %0d",
+                         performed, closed_edge));
+          continue;
+        end
+        axi_read(ADDR_BIST_STAT, data);
+        if (data !== model.bist_status(1'b0)) begin
+          fail($sformatf("BIST_STAT 0x%08h after a CTRL = 0x1 write dropped by the register reset at edge %0d, expected 0x%08h",
+                         data, performed, model.bist_status(1'b0)));
+        end
+        check_status_quiet();
+      end
+      step(1500);
+      if (bist_done !== 1'b0) begin
+        fail("bist_done high after CTRL = 0x1 writes that register resets dropped");
+      end
+      check_masks_kept();
+    endtask
+
+    // A count read dropped by a short register reset while it waits for its
+    // bank under load, then a read of a count that was never sampled as the
+    // first access after the reset
+    task automatic run_count_reset();
+      axi_access   dropped;
+      axi_access   next;
+      axi_access   read;
+      longint      transfer_edge;
+      int          class_index;
+      int          pulse;
+      start_up();
+
+      // Classes 0 to 3 evenly on both ports, so that bank 0 takes an
+      // increment in every cycle
+      traffic_stop = 1'b0;
+      fork
+        while (!traffic_stop) begin
+          for (int p = 0; p < 2; p++) begin
+            if (port_queue[p].size() < 2) begin
+              send(p, random_below(4), random_address());
+            end
+          end
+          @(negedge clk);
+        end
+      join_none
+      step(400);
+
+      for (int trial = 0; trial < 8; trial++) begin
+        class_index = trial % 4;
+        pulse       = (trial < 6) ? 1 : 2;
+        dropped     = make_access(1'b0, count_address(model.region, class_index, MISS_POSITION), 0, 0);
+        transfer_edge = cycle + 10;
+        if (transfer_edge % 2 != register_edges_parity()) begin
+          transfer_edge++;
+        end
+        dropped.at_edge = transfer_edge;
+        read_queue.push_back(dropped);
+
+        // Pulse of one or two core cycles after the transfer
+        while (cycle < transfer_edge - 1) begin
+          step(1);
+        end
+        between_edges();
+        reg_rst_n      = 1'b0;
+        axi_checks_on  = 1'b0;
+        phase_check_on = 1'b0;
+        repeat (pulse) begin
+          between_edges();
+        end
+        reg_rst_n = 1'b1;
+        while (cycle < transfer_edge + 3) begin
+          step(1);
+        end
+        axi_abort();
+        model.register_reset();
+        arready_rise_edge = 0;
+        if (!dropped.dropped || dropped.address_edge != transfer_edge) begin
+          fail($sformatf("bench: count read of 0x%03h not in flight at the register reset", dropped.address));
+        end
+
+        // Counts of banks 1 to 3 are never sampled
+        next = make_access(1'b0, count_address(trial % 2, 4 + trial, (trial % 2 == 0) ? MISS_POSITION : trial),
+                           0, 0);
+        read_queue.push_back(next);
+        axi_wait(next, 200);
+        if (next.address_edge != arready_rise_edge) begin
+          fail($sformatf("count read after the register reset taken at edge %0d, ARREADY rose for edge %0d",
+                         next.address_edge, arready_rise_edge));
+        end
+        if (next.read_data !== 32'd0) begin
+          fail($sformatf("count read of 0x%03h after a register reset of %0d cycles returned %0d, expected 0; the reset dropped a read of 0x%03h",
+                         next.address, pulse, next.read_data, dropped.address));
+        end
+        if (next.valid_edge - next.address_edge > 48) begin
+          fail($sformatf("count read of 0x%03h after the register reset took %0d cycles", next.address,
+                         next.valid_edge - next.address_edge));
+        end
+        note($sformatf("count read at edge %0d dropped, next read at edge %0d answered at edge %0d",
+                       transfer_edge, next.address_edge, next.valid_edge));
+        monitors_on(1'b1);
+
+        // The dropped count read again
+        axi_read_access(dropped.address, read);
+        check_count_bounds(read, model.region, class_index, MISS_POSITION);
+      end
+
+      stop_traffic();
+      settle();
+      sweep_counts(model.region, 16'hFFFF);
+      sweep_counts(1 - model.region, 16'hFFFF);
+      check_masks_kept();
+    endtask
+
     // Memory test without faults
     task automatic run_bist();
       int unsigned hits [NUM_CLASSES][NUM_WAYS];
@@ -2516,6 +2845,155 @@ module umon_tb;
       settle();
       sweep_counts(1 - model.region, 16'hFFFF);
       sweep_counts(model.region, 16'h8421);
+    endtask
+
+    // Memory test requests on both sides of the edge at which a test ends,
+    // with register reads captured around that edge. Each test follows a
+    // core reset, so BIST_STAT.DONE is clear before it.
+    task automatic run_bist_boundary();
+      axi_access   write;
+      axi_access   read;
+      axi_access   after;
+      axi_access   none [$];
+      status_t     status;
+      logic [31:0] expected;
+      longint      length;
+      longint      done_edge;
+      longint      performed;
+      longint      sample;
+      longint      taken;
+      longint      fall_edge;
+      bit          starts;
+      start_up();
+
+      // Length of a test from an idle block, from the edge that takes the
+      // request to bist_done
+      request_bist_pin();
+      wait_bist_done();
+      length = bist_done_edge - bist_request_edge;
+      finish_bist();
+
+      // Sides 0 and 1: a pin request puts the end on a register edge, and
+      // the CTRL write is performed two edges before it or on it. Sides 2
+      // and 3: a CTRL request ends one core edge after a register edge, and
+      // the write is performed on the register edge before or after the end.
+      for (int side = 0; side < 4; side++) begin
+        none.delete();
+        core_reset_pulse(none);
+        if (side < 2) begin
+          step(1);
+          if ((cycle + 1 + length) % 2 != register_edges_parity()) begin
+            step(1);
+          end
+          bist_start        = 1'b1;
+          bist_request_edge = cycle + 1;
+          bist_check_on     = 1'b0;
+          step(4);
+          bist_start = 1'b0;
+          done_edge  = bist_request_edge + length;
+        end
+        else begin
+          request_bist_ctrl();
+          done_edge = bist_request_edge + 3 + length;
+          if (done_edge % 2 == register_edges_parity()) begin
+            fail("bench: memory test from CTRL ends on a register edge");
+          end
+        end
+        case (side)
+          0:       performed = done_edge - 2;
+          1:       performed = done_edge;
+          2:       performed = done_edge - 1;
+          default: performed = done_edge + 1;
+        endcase
+        sample = (side == 0) ? done_edge : performed;
+        taken  = performed + 1;
+        starts = (taken > done_edge);
+
+        write         = make_access(1'b1, ADDR_CTRL, 32'h1, 4'h1);
+        write.at_edge = performed - 2;
+        read          = make_access(1'b0, (side == 1) ? ADDR_STATUS : ADDR_BIST_STAT, 0, 0);
+        read.at_edge  = sample - 2;
+        after         = make_access(1'b0, ADDR_BIST_STAT, 0, 0);
+        write_queue.push_back(write);
+        read_queue.push_back(read);
+        read_queue.push_back(after);
+        wait_bist_done();
+        if (bist_done_edge != done_edge) begin
+          fail($sformatf("bench: memory test ended at edge %0d, expected at edge %0d", bist_done_edge,
+                         done_edge));
+        end
+        model.memory_test(fault_tags, fault_banks);
+
+        // Test started or not
+        fall_edge = 0;
+        for (int k = 0; k < 16; k++) begin
+          step(1);
+          if (fall_edge == 0 && bist_done !== 1'b1) begin
+            fall_edge = cycle;
+          end
+          if (starts && cycle == taken + 1 && (smp0_ready !== 1'b0 || smp1_ready !== 1'b0)) begin
+            fail($sformatf("sample ports ready after edge %0d, after a memory test request taken at edge %0d",
+                           cycle, taken));
+          end
+        end
+        if (!starts && fall_edge != 0) begin
+          fail($sformatf("memory test request of a CTRL write performed at edge %0d, taken at edge %0d, no later than bist_done rose at edge %0d, started a test: bist_done fell at edge %0d",
+                         performed, taken, done_edge, fall_edge));
+        end
+        if (starts && fall_edge == 0) begin
+          fail($sformatf("memory test request of a CTRL write performed at edge %0d, taken at edge %0d, after bist_done rose at edge %0d, started no test",
+                         performed, taken, done_edge));
+        end
+        axi_wait(write);
+        axi_wait(read);
+        axi_wait(after);
+        void'(model.write_register(ADDR_CTRL, 32'h1, 4'h1));
+        if (performed_edge(write) != performed || sampled_edge(read) != sample) begin
+          fail("bench: CTRL write or register read not on its edge");
+        end
+
+        // A read captured at a register edge shows the core from before it
+        if (side == 1) begin
+          status = status_t'(read.read_data);
+          if (status.bist_busy !== 1'b1) begin
+            fail($sformatf("STATUS read captured at edge %0d, where bist_done rose, returned 0x%08h without BIST_BUSY, a value from after the edge",
+                           sample, read.read_data));
+          end
+        end
+        else begin
+          expected = (sample <= done_edge) ? 32'h0020_0000 : model.bist_status(1'b0);
+          if (read.read_data !== expected) begin
+            fail($sformatf("BIST_STAT read captured at edge %0d, bist_done rising at edge %0d, returned 0x%08h, expected 0x%08h from before the edge",
+                           sample, done_edge, read.read_data, expected));
+          end
+        end
+        if (!starts && after.read_data !== model.bist_status(1'b0)) begin
+          fail($sformatf("BIST_STAT read captured at edge %0d returned 0x%08h, expected 0x%08h after the memory test",
+                         sampled_edge(after), after.read_data, model.bist_status(1'b0)));
+        end
+        if (starts && (after.read_data & 32'h0030_0000) !== 32'h0030_0000) begin
+          fail($sformatf("BIST_STAT read captured at edge %0d returned 0x%08h, expected DONE and BUSY with a test requested at edge %0d",
+                         sampled_edge(after), after.read_data, taken));
+        end
+
+        if (!starts) begin
+          bist_done_expected = 1'b1;
+          bist_pass_expected = 1'b1;
+          bist_check_on      = 1'b1;
+          step(300);
+          check_read(ADDR_BIST_STAT, model.bist_status(1'b0));
+          check_status_quiet();
+        end
+        else begin
+          bist_request_edge = taken;
+          wait_bist_done();
+          if (bist_done_edge - taken > length) begin
+            fail($sformatf("memory test taken at edge %0d ended at edge %0d", taken, bist_done_edge));
+          end
+          finish_bist();
+        end
+      end
+      check_masks_kept();
     endtask
 
     // Memory test with a faulty macro model
@@ -4452,6 +4930,8 @@ module umon_tb;
         "flip":         cycle_limit = 60000;
         "core_reset":   cycle_limit = 60000;
         "reg_reset":    cycle_limit = 60000;
+        "reg_reset_write": cycle_limit = 60000;
+        "count_reset":  cycle_limit = 20000;
         "bist":         cycle_limit = 120000;
         "bist_fault":   cycle_limit = 40000;
         "axi":          cycle_limit = 60000;
@@ -4463,6 +4943,7 @@ module umon_tb;
         "ignore_clear": cycle_limit = 30000;
         "ignore_bist":  cycle_limit = 30000;
         "ignore_reset": cycle_limit = 20000;
+        "bist_boundary": cycle_limit = 30000;
         default: begin
           $display("BENCH FAIL unknown test %s", test_name);
           $finish;
@@ -4479,6 +4960,8 @@ module umon_tb;
         "flip":         steps.run_flip();
         "core_reset":   steps.run_core_reset();
         "reg_reset":    steps.run_reg_reset();
+        "reg_reset_write": steps.run_reg_reset_write();
+        "count_reset":  steps.run_count_reset();
         "bist":         steps.run_bist();
         "bist_fault":   steps.run_bist_fault();
         "axi":          steps.run_axi();
@@ -4490,6 +4973,7 @@ module umon_tb;
         "ignore_clear": steps.run_ignore_clear();
         "ignore_bist":  steps.run_ignore_bist();
         "ignore_reset": steps.run_ignore_reset();
+        "bist_boundary": steps.run_bist_boundary();
         default:        ;
       endcase
       steps.note($sformatf("%s done, %0d errors so far", test_name, errors));
