@@ -24,7 +24,7 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 LOGS      := $(BUILD_DIR)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route eco final gds flow-ci checks check-floorplan ci ci-function ci-early own-checks own-checks-bad views \
+.PHONY: all synth floorplan pdn place cts route eco trim final gds flow-ci checks check-floorplan ci ci-function ci-early own-checks own-checks-bad views \
         handoff handoff-update handoff-match views-check views-check-bad check-floorplan-bad early picture route-picture targets targets-bad signoff clean FORCE
 
 all: gds
@@ -131,7 +131,18 @@ $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/eco.sha256
 	$(call run_openroad,flow/eco.tcl,eco_bist_2,ECO_MODE=bist ECO_ROUND=2 ECO_INPUT=$(BUILD_DIR)/6_eco_capture_2 ECO_OUTPUT=$(BUILD_DIR)/6_eco)
 	@grep -h "^eco " $(foreach round,1 2,$(foreach mode,$(MODES),$(LOGS)/eco_$(mode)_$(round).log))
 
-$(BUILD_DIR)/final.sha256: $(BUILD_DIR)/6_eco.odb FORCE
+# The clock insertion is trimmed to its targets on the extraction of the
+# repaired layout.
+trim: $(BUILD_DIR)/6_trim.odb
+
+$(BUILD_DIR)/trim.sha256: $(BUILD_DIR)/6_eco.odb FORCE
+	$(call digest,$< flow/clock_trim.tcl scripts/clock_report.tcl $(SETTINGS) constraints/umon_func.sdc)
+
+$(BUILD_DIR)/6_trim.odb: $(BUILD_DIR)/trim.sha256
+	$(call run_openroad,flow/clock_trim.tcl,clock_trim)
+	@grep -h "^clock trim" $(LOGS)/clock_trim.log
+
+$(BUILD_DIR)/final.sha256: $(BUILD_DIR)/6_trim.odb FORCE
 	$(call digest,$< flow/final.tcl $(SETTINGS) $(SDC_FILES))
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.sha256

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 stage_start final
 
 load_corner_libraries
-read_db $build_dir/6_eco.odb
+read_db $build_dir/6_trim.odb
 set ::clock_tree_built 1
 set_parasitic_layers
 
