@@ -113,7 +113,16 @@ $(BUILD_DIR)/route.sha256: $(BUILD_DIR)/5_cts.odb FORCE
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/route.sha256
 	$(call run_openroad,flow/route.tcl,route)
 
-$(BUILD_DIR)/eco.sha256: $(BUILD_DIR)/6_route.odb FORCE
+# A chain end on the divider's early clock tap changes places with its
+# neighbour.
+$(BUILD_DIR)/scan_ends.sha256: $(BUILD_DIR)/6_route.odb FORCE
+	$(call digest,$< flow/scan_ends.tcl $(SETTINGS))
+
+$(BUILD_DIR)/6_scan.odb: $(BUILD_DIR)/scan_ends.sha256
+	$(call run_openroad,flow/scan_ends.tcl,scan_ends)
+	@grep -h "^scan ends" $(LOGS)/scan_ends.log
+
+$(BUILD_DIR)/eco.sha256: $(BUILD_DIR)/6_scan.odb FORCE
 	$(call digest,$< flow/eco.tcl $(SETTINGS) $(SDC_FILES))
 
 # Two passes of one ECO round a mode, each round in its own session on the
@@ -121,7 +130,7 @@ $(BUILD_DIR)/eco.sha256: $(BUILD_DIR)/6_route.odb FORCE
 # the nets it changes without wires, so the second pass repairs what the
 # extraction of the first shows. A round with nothing to fix keeps its input.
 $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/eco.sha256
-	$(call run_openroad,flow/eco.tcl,eco_func_1,ECO_MODE=func ECO_ROUND=1 ECO_INPUT=$(BUILD_DIR)/6_route ECO_OUTPUT=$(BUILD_DIR)/6_eco_func_1)
+	$(call run_openroad,flow/eco.tcl,eco_func_1,ECO_MODE=func ECO_ROUND=1 ECO_INPUT=$(BUILD_DIR)/6_scan ECO_OUTPUT=$(BUILD_DIR)/6_eco_func_1)
 	$(call run_openroad,flow/eco.tcl,eco_shift_1,ECO_MODE=shift ECO_ROUND=1 ECO_INPUT=$(BUILD_DIR)/6_eco_func_1 ECO_OUTPUT=$(BUILD_DIR)/6_eco_shift_1)
 	$(call run_openroad,flow/eco.tcl,eco_capture_1,ECO_MODE=capture ECO_ROUND=1 ECO_INPUT=$(BUILD_DIR)/6_eco_shift_1 ECO_OUTPUT=$(BUILD_DIR)/6_eco_capture_1)
 	$(call run_openroad,flow/eco.tcl,eco_bist_1,ECO_MODE=bist ECO_ROUND=1 ECO_INPUT=$(BUILD_DIR)/6_eco_capture_1 ECO_OUTPUT=$(BUILD_DIR)/6_eco_bist_1)

@@ -26,6 +26,41 @@ set block   [ord::get_db_block]
 set reports $build_dir/reports
 
 # ------------------------------------------------------------------------------
+# Clock gates in test mode
+# ------------------------------------------------------------------------------
+
+# With test_mode held at 1 on a clock gate's SE pin, OpenSTA passes no edge
+# through the gate, and the registers behind it, the whole register clock
+# domain among them, go untimed. The gate is open in test mode, so the value
+# is held on every other load of test_mode and the SE pins are left free:
+# the clock then reaches those registers as it does in silicon.
+proc test_mode_loads {} {
+  set loads {}
+  set pending [list [[$::block findBTerm test_mode] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {![string match ICG* $master]} {
+        lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $loads
+}
+
+if {$mode in {shift capture}} {
+  unset_case_analysis [get_ports test_mode]
+  set_case_analysis 1 [get_pins [test_mode_loads]]
+  set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
 # Violations on the extracted wires
 # ------------------------------------------------------------------------------
 
