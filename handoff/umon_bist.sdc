@@ -33,10 +33,10 @@ create_clock -name core_clk -period $core_period [get_ports clk]
 # Register clock
 # ------------------------------------------------------------------------------
 
-# Divide-by-2 of the core clock, defined on the buffer after the test mux
-# inside the divider, because the tree builder cannot start a clock on the
-# divider flop itself.
-create_generated_clock -name reg_clk -source [get_ports clk] -divide_by 2 \
+# The core clock gated on every other edge: it rises with the core clock
+# and falls half a core cycle later. It is defined on the buffer after the
+# clock gate, because the tree builder starts the register tree there.
+create_generated_clock -name reg_clk -source [get_ports clk] -edges {1 2 5} \
   [get_pins u_clk_div.u_reg_clk_buf/Y]
 
 # ------------------------------------------------------------------------------
@@ -94,7 +94,7 @@ set_load 10 [all_outputs]
 # Clocks are propagated on the final layout, and the reference registers
 # below were chosen on it.
 set_propagated_clock [all_clocks]
-set core_outside [list -clock core_clk -reference_pin [get_pins {g_bank[3].u_bank.flags[0][30]_reg/CLK}]]
+set core_outside [list -clock core_clk -reference_pin [get_pins {u_alloc.best_ways[2][1]_reg/CLK}]]
 
 set test_budget [expr {0.4 * $core_period}]
 set_input_delay  {*}$core_outside -max $test_budget $test_inputs
@@ -124,7 +124,7 @@ set_output_delay {*}$core_outside -min 0   $mask_outputs
 # AXI4-Lite, south edge
 # ----------------------------------------------------------------------------
 
-set axi_outside [list -clock reg_clk -reference_pin [get_pins {u_regs.write_data[17]_reg/CLK}]]
+set axi_outside [list -clock reg_clk -reference_pin [get_pins {u_regs.interval_last[30]_reg/CLK}]]
 set_input_delay  {*}$axi_outside -max 1000 $axi_inputs
 set_input_delay  {*}$axi_outside -min 0    $axi_inputs
 set_output_delay {*}$axi_outside -max 1000 $axi_outputs

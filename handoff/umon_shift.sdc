@@ -80,7 +80,7 @@ set_load 10 [all_outputs]
 # Clocks are propagated on the final layout, and the reference registers
 # below were chosen on it.
 set_propagated_clock [all_clocks]
-set core_outside [list -clock core_clk -reference_pin [get_pins {g_bank[3].u_bank.flags[1][35]_reg/CLK}]]
+set core_outside [list -clock core_clk -reference_pin [get_pins {g_engine[0].u_engine.res_valid_reg/CLK}]]
 
 set test_budget [expr {0.4 * $core_period}]
 set_input_delay  {*}$core_outside -max $test_budget $test_inputs
