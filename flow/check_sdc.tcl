@@ -32,16 +32,45 @@ foreach line [split $read_text "\n"] {
   if {[regexp {WARNING|ERROR|Warning|Error} $line]} { fail "$sdc: $line" }
 }
 
+# With test_mode held at 1 on a clock gate's SE pin, OpenSTA passes no edge
+# through the gate. In shift and capture the gates are open, so the value is
+# held on every other load of test_mode and the SE pins are left free, as
+# the ECO rounds and sign-off time them.
+proc test_mode_loads {} {
+  set loads {}
+  set pending [list [[$::block findBTerm test_mode] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {![string match ICG* $master]} {
+        lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $loads
+}
+
+if {$::env(CHECK_MODE) in {shift capture}} {
+  unset_case_analysis [get_ports test_mode]
+  set_case_analysis 1 [get_pins [test_mode_loads]]
+}
+
 set_parasitic_layers
 estimate_parasitics -placement
 sta::redirect_string_begin
 check_setup -verbose
 set setup_text [string trim [sta::redirect_string_end]]
 
-# OpenSTA passes no rising edge through a clock gate whose SE is held high,
-# so in shift and capture mode the flops behind the gates, and the scan inputs that
-# they feed, read as unconstrained although sign-off times them. Those are
-# counted apart; anything else fails.
+# Flops behind a clock gate whose SE is held high, and the scan inputs that
+# they feed, would read as unconstrained although sign-off times them. With
+# the SE pins free none is expected; any found are counted apart, and
+# anything else fails.
 proc gated_flop {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {

@@ -87,6 +87,8 @@ if {$reserve_limit ne "" && ![string is double -strict $reserve_limit]} { error 
 switch -- $fault {
   "" {}
   group {
+    set low [$block findNet spare_00_low]
+    if {$low ne "NULL"} { $low setDoNotTouch 0 }
     foreach inst [$block getInsts] {
       if {[string match spare_00_* [$inst getName]]} {
         $inst setDoNotTouch 0
@@ -111,6 +113,7 @@ switch -- $fault {
   clock {
     set flop [spare_inst spare_00_dff1]
     set clock_pin [$flop findITerm CLK]
+    if {[$clock_pin getNet] ne "NULL"} { [$clock_pin getNet] setDoNotTouch 0 }
     $clock_pin disconnect
     $clock_pin connect [[$block findBTerm clk] getNet]
     $flop setDoNotTouch 1
