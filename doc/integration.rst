@@ -12,16 +12,14 @@ Bussum-UMON integration notes
 
 Bussum-UMON is delivered as one flat hard macro, ``umon``, with a die of
 313.20 x 211.68 um. The chip carries four instances, one for each core
-cluster. This note describes release 1.2: the layout of run m01, which is
-the release 1.1 layout (run e01) with STATUS.MASK_IGN, CTRL.IGN_CLR and
-STATUS.REV added in metal alone from its spare cells. Release 1.1 is the
-release 1.0 layout (run r15) with the firmware-pinned way masks added as an
-ECO and spare cells placed for later metal-only fixes. The outline, the
-pins and every cell of r15 are where they were, and m01 keeps every cell
-of e01 and its wiring from V5 up. Every figure names the run that produced
-it. Sign-off runs s06 and s08 were made on the r15 layout, s09 and s10 on
-e01, s12 and s13 on m01. Sections 1.5 and 1.6 list what changed for the
-chip in releases 1.1 and 1.2.
+cluster. This note describes release 1.3: the layout of run r16, laid out
+from the release 1.3 RTL with the outline, the pins and the floorplan of
+the earlier releases and with the spare cells of release 1.1. Releases 1.0
+to 1.2 are the layouts r15, e01 (an ECO on r15) and m01 (a metal change on
+e01). Every figure names the run that produced it. Sign-off runs s06 and
+s08 were made on the r15 layout, s09 and s10 on e01, s12 and s13 on m01,
+and s14 and s15 on r16. Sections 1.5 to 1.7 list what changed for the chip
+in releases 1.1 to 1.3.
 
 1.1 Views
 ---------
@@ -221,6 +219,41 @@ Timing at the block pins   Setup +36.7 ps, hold
 Power and IR drop          121.37 mW and 1.69% (s12)
 =========================  ==================================================
 
+1.7 Changes in release 1.3
+--------------------------
+
+Release 1.3 mends three faults where the register block meets the core
+domain (a write performed at the edge of a register reset, a count read
+dropped by a register reset, and a memory test request written at the edge
+at which a test ends), and is laid out anew. The items that change for the
+chip are listed below.
+
+=========================  ==================================================
+Item                       Change
+=========================  ==================================================
+Register map and rules     Unchanged. The block now meets *Bussum-UMON ports
+                           and registers*, sections 3.1, 4.5, 5.3 and 7.1,
+                           in the three cases. STATUS.REV still reads 1
+Register clock             ``clk`` through a clock gate on every other edge,
+                           high for the first half of that core cycle. The
+                           generated clock ``reg_clk`` is defined with edges
+                           1, 2 and 5 of ``clk``, period 2.5 ns
+Pins and outline           Unchanged. ``umon.lef`` and ``umon_pins.csv``
+                           equal release 1.2's byte for byte
+Liberty views              Rewritten from r16 by the method of section 1.2.
+                           The views check passes on both sides in all 7
+                           views, worst optimism 0.2 ps (views check
+                           of r16)
+Scan description           Rewritten from r16. Chain 3 starts on
+                           ``g_engine[4].u_engine.res_pos[1]_reg``, with the
+                           divider's flip-flop second
+Spare cell table           The 476 spares of r16 in 28 groups, none in use,
+                           with name, cell, group and place
+Timing at the block pins   Setup +33.2 ps, hold +7.1 ps (s15), against
+                           +36.7 ps and +8.7 ps in release 1.2
+Power and IR drop          121.60 mW and 1.69% (s15)
+=========================  ==================================================
+
 2 Placement
 ===========
 
@@ -280,18 +313,19 @@ are given below.
 ======================================  ==================  =====
 Figure                                  Value               Run
 ======================================  ==================  =====
-Power, workload run, func, TT           121.4 mW            s06
-Static drop, VDD                        1.69% (11.8 mV)     s06
-Static drop, VSS                        1.66% (11.6 mV)     s06
+Power, workload run, func, TT           121.6 mW            s15
+Static drop, VDD                        1.69% (11.9 mV)     s15
+Static drop, VSS                        1.66% (11.6 mV)     s15
 ======================================  ==================  =====
 
-The drop was computed with ideal supplies at the 14 M9 straps of each net,
-and is worst at the counter macro of bank 2. The power and the drop are
+The drop was computed with ideal supplies at the 14 M9 straps of each net.
+On r15 (s06) it was worst at the counter macro of bank 2, and the place of
+the worst drop on r16 was not read. The power and the drop are
 estimates, because they rest on the macros' abstract power figures. The
 chip grid must connect every M9 strap of both nets along its length and
 hold the straps at the supply. The block's 3% is spent inside the block, so
 the chip's own drop to the straps comes on top of it. Each instance draws
-about 173 mA at TT (0.7 V, s06).
+about 174 mA at TT (0.7 V, s15).
 
 3 Clock
 =======
@@ -300,29 +334,30 @@ The chip drives ``clk`` at the block's pin, at the end of the cluster's
 clock spine. The register clock (``reg_clk``) is ``clk`` passed by a clock
 gate on every other edge inside the block, high for the first half of that
 core cycle. The insertion delays below are taken from the ``clk``
-pin on the final extraction in functional mode (s06, layout r15), as the
-mean of early and late arrival at each register. The port registers are
-those on the functional port paths (469 core and 111 register clock
-flip-flops).
+pin on the final extraction of r16 in functional mode
+(``scripts/clock_report.tcl`` at each corner alone), as the mean of early
+and late arrival at each sink. The port registers are those on the
+functional port paths (469 core and 111 register clock flip-flops), and
+the core clock's sinks include the macros.
 
 ======  ====================  ====================  ====================
 Corner  ``core_clk``, port    ``core_clk``, all     ``reg_clk``, port
-        registers (ps)        registers (ps)        registers (ps)
+        registers (ps)        sinks (ps)            registers (ps)
 ======  ====================  ====================  ====================
-SS      335.2                 314.8                 406.9
-TT      264.7                 248.6                 300.5
-FF      227.4                 213.9                 239.0
+SS      338.6                 316.1                 409.0
+TT      267.4                 249.2                 303.3
+FF      229.5                 214.0                 243.7
 ======  ====================  ====================  ====================
 
 The neighbours balance their registers to the port registers' mean
-arrival, 335.2 ps at SS for the core clock (window 330 to 350 ps) and
-406.9 ps for the register clock (window 400 to 420 ps). The chip's clock
+arrival, 338.6 ps at SS for the core clock (window 330 to 350 ps) and
+409.0 ps for the register clock (window 400 to 420 ps). The chip's clock
 tree therefore treats the ``clk`` pin as a sink with that insertion. The
 insertion is capped at every sink at SS (mean of early and late arrival,
 without the analysis derate). No core clock sink, the macros included,
 arrives later than 350 ps, and no register clock sink later than 420 ps.
-On r15 the latest core sink, a tag macro of engine 3, arrives at 343.1 ps
-and the latest register clock sink at 409.2 ps. The port registers arrive
+On r16 the latest core sink, an intake port register, arrives at
+347.6 ps and the latest register clock sink at 413.8 ps. The port registers arrive
 about 20 ps after the mean of all core registers, because only their
 leaves carry extra delay.
 
@@ -438,7 +473,8 @@ Bit    Field     Classes    Macro instance                                    Pl
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
 Every flip-flop is on a chain except the two reset synchronizers
-(``u_core_rst_sync`` and ``u_reg_rst_sync``, two flip-flops each). The two
+(``u_core_rst_sync`` and ``u_reg_rst_sync``, two flip-flops each) and the
+140 spare flip-flops, whose clocks are tied off. The two
 test modes below both run ``clk`` at up to 100 MHz on every flip-flop, the
 register block included.
 
@@ -456,7 +492,7 @@ description's setup procedure pulses both resets low with ``test_mode``
 high and then runs ``clk`` for 16 cycles, so the synchronizers and the
 reset sequencer have released before the first load.
 
-The chains of layout r15 are listed below, from the scan chain report of
+The chains of layout r16 are listed below, from the scan chain report of
 the placement stage. A lockup latch (``scan_lockup_<chain>``, a
 ``DLLx1_ASAP7_75t_L``) stands where a chain crosses between the core and
 the register clock trees, three in all.
@@ -465,19 +501,19 @@ the register clock trees, three in all.
 Chain  Length  Core cells  Register cells  Lockup latch
 =====  ======  ==========  ==============  ========================
 0      550     550         0               --
-1      550     550         0               --
+1      551     551         0               --
 2      550     550         0               --
-3      550     492         58              ``scan_lockup_3``
-4      550     460         90              ``scan_lockup_4``
-5      550     538         12              ``scan_lockup_5``
-6      550     550         0               --
+3      551     510         41              ``scan_lockup_3``
+4      551     443         108             ``scan_lockup_4``
+5      550     537         13              ``scan_lockup_5``
+6      551     551         0               --
 7      551     551         0               --
 =====  ======  ==========  ==============  ========================
 
 The kit's scan flip-flops (``SDFH``) have an inverting output only, so the
 chains invert from cell to cell. The scan description gives the polarity of
-every cell and of every chain, and on r15 chain 7 alone delivers its
-pattern inverted.
+every cell and of every chain, and on r16 chains 1, 3, 4, 6 and 7
+deliver their patterns inverted.
 
 7 Estimates and known weaknesses
 ================================

@@ -505,7 +505,7 @@ Bits     Name          Function
 4        MASK_IGN      A MASK write has been ignored since the flag was last
                        cleared (section 4.8). Sticky, reset 0
 11:5     --            Reserved, 0
-15:12    REV           Layout revision, 1 in release 1.2
+15:12    REV           Layout revision, 1 in releases 1.2 and 1.3
 31:16    SEQ           Interval sequence count
 =======  ============  ======================================================
 
@@ -516,6 +516,7 @@ firmware that at least one MASK write was lost, not which one or how many.
 
 REV is fixed in the layout. Bits 15:12 read 0 in releases 1.0 and 1.1, where
 they are reserved, and each later metal-only change raises REV by one.
+Release 1.3, laid out anew from its RTL, keeps REV at 1.
 
 SEQ resets to 0 and increases by one (modulo 65,536) at every interval end
 and at the end of every memory test, because a test clears the counts.

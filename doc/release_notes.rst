@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. release_notes.rst
-.. Releases 1.0 to 1.2 of the umon block
+.. Releases 1.0 to 1.3 of the umon block
 .. ===========================================================================
 
 ==============================
@@ -449,3 +449,131 @@ The items of sections 5 and 6.3 stand. In addition:
   6_final against 7_final. Release 1.1 is not changed for it.
 - No mutant of the command's default draw falls in the release 1.2 logic.
   The planted fault ``tests/faults/ign_clear_strobe.patch`` is caught.
+
+9 Release 1.3
+=============
+
+9.1 Changes
+-----------
+
+Release 1.3 mends three faults where the register block meets the core
+domain, and is laid out anew from its RTL (run r16). The ports, the
+register map and the rules of *Bussum-UMON ports and registers* are those
+of release 1.2. The RTL freeze is lifted for the mends, since the RTL broke
+rules that the specification already stated. The release 1.2 patches are
+applied in ``rtl/`` and ``tb/``, and the files of the release 1.1 and 1.2
+changes stay in the tree outside the build, to be run at their own
+commits. The changes are listed below.
+
+=============================  ==================================================
+Item                           Change
+=============================  ==================================================
+Register block                 Every output into the core (INTERVAL, CLASS_EN,
+                               MASK_HOLD, the memory test request, the mask
+                               write and the count request) is gated by
+                               ``reg_live``. A count read waits while the
+                               count agent is busy. The memory test request is
+                               one register cycle long
+Control unit                   Takes the register block's request at its
+                               rising edge and judges it there
+Register clock                 ``clk`` through a kit clock gate opened on every
+                               other edge, with its test enable as the
+                               test-mode bypass; ``reg_clk`` defined with edges
+                               1, 2 and 5
+Bench                          New tests reg_reset_write, count_reset (run
+                               reg_reset) and bist_boundary (run bist); one
+                               STATUS read more in the allocation-time memory
+                               test request
+Fault patches                  ``reg_reset_ungated``, ``count_wait_ack_only``
+                               and ``reg_clk_from_flop`` undo one mend each;
+                               ``ign_clear_strobe`` now patches ``rtl/``
+Flow                           Synthesis of ``rtl/``; spare groups placed before
+                               the global route; ``flow/scan_ends.tcl`` after
+                               the route; the test-mode ECO rounds time the
+                               registers behind clock gates;
+                               ``flow/clock_trim.tcl`` after the ECO rounds
+Sign-off configuration         ``signoff/umon.toml`` signs off ``6_final``
+                               against the synthesis of ``rtl/``, without
+                               ``[frozen]``, with seven faults
+Own checks                     The checks of section 8.5 on r16, but for the
+                               metal guard and the spare reserve, which belong
+                               to the metal change
+Hand-off set                   Rewritten from r16. The LEF and the pin table
+                               equal release 1.2's byte for byte. The spare
+                               table lists the 476 spares of r16, none in use
+=============================  ==================================================
+
+9.2 Runs
+--------
+
+The runs behind release 1.3 are listed below, each with its record in
+``runs/``.
+
+======  ======================================================================
+Run     What it gave
+======  ======================================================================
+r16     The layout from the release 1.3 RTL: targets 10 of 13 at first, 13
+        of 13 with the clock trim, and again after the chain end and
+        test-mode fixes
+s14     ``--record`` on the first r16 database, with the release 1.2 bench:
+        SIGNOFF FAIL, clocks (the divider's flip-flop at the head of chain
+        3) and slack (hold in shift and capture, -56.0 ps)
+s15     ``--record`` on r16 after the fixes: SIGNOFF PASS, 30 checks, setup
+        +33.2 ps, hold +7.1 ps, recorded in ``runs/signoff.csv``
+s16     ``signoff run --release`` on the release commit 9b7c67f: SIGNOFF
+        PASS, 31 checks, nothing open
+b11     ``make signoff SIGNOFF_ARGS=--release`` from a shallow clone of
+        9b7c67f; its result is in the record r16
+======  ======================================================================
+
+9.3 Figures
+-----------
+
+The table gives release 1.3 against release 1.2, each figure from the
+command's run or the target script on the layout named.
+
+=====================================  ===================  ==============================
+Figure                                 1.2 (m01, s12)       1.3 (r16, s15)
+=====================================  ===================  ==============================
+Logic cells (the command's count)      49,455               49,573
+Spare cells in use                     18 of 476            0 of 476
+Utilization, cells and macros          54.1%                54.3%
+Setup slack, worst                     +36.7 ps             +33.2 ps
+Hold slack, worst                      +8.7 ps              +7.1 ps
+Setup slack into, out of the macros    69.9 ps, 105.2 ps    70.3 ps, 112.4 ps
+Core clock, latest sink                344.0 ps             347.6 ps
+Register clock, latest sink            411.2 ps             413.8 ps
+Core skew over all sinks               48.3 ps              47.2 ps
+Power, workload                        121.37 mW            121.60 mW
+Static IR drop, worst rail             1.69%                1.69%
+=====================================  ===================  ==============================
+
+9.4 Checks run
+--------------
+
+The sign-off command ran every check of its block kind on
+``signoff/umon.toml``, with the bench on the RTL and on the synthesised and
+final netlists, and the faults check on the seven fault patches. The
+project's own checks ran beside it: the target script, the spare check,
+scan shift and capture, the four-state simulations of the RTL and its
+synthesis, the gate-level runs of the mask hold and MASK_IGN with cell
+delays, the floorplan check, the views check and the comparison of the
+rebuilt GDS, netlist and SPEF with the manifest. Each own check was seen
+failing on its bad input on r16 (``make own-checks-bad``,
+``make views-check-bad``, ``make targets-bad``,
+``make check-floorplan-bad``).
+
+9.5 Checks not run or not judged
+--------------------------------
+
+The items of sections 5 and 6.3 stand, and those of section 8.6 that
+belong to the metal change no longer apply. In addition:
+
+- The metal guard and the spare reserve check were not run, since r16 is
+  not a metal change.
+- The tree stage's register clock estimate and its test-mode hold rounds
+  were not tuned to the clock gate. The clock trim and the ECO rounds
+  correct both after the route.
+- ``count_reset`` catches the release 1.2 fault with one-cycle reset pulses
+  only, and ``bist_boundary`` catches it on its read checks alone.
+- STATUS.REV reads 1 in releases 1.2 and 1.3.

@@ -73,8 +73,8 @@ to 8 to come nearest 50,000 cells. The throughput is then
 min(2, ``NUM_ENGINES`` / 2) samples per cycle.
 
 Release 1.1 adds two flip-flops for firmware-pinned way masks. The register
-block holds CTRL.MASK_HOLD in ``mask_hold`` on the register clock. The
-allocator keeps a copy of it in ``hold_core`` on the core clock and loads an
+block holds CTRL.MASK_HOLD in ``hold_reg`` on the register clock and
+drives it to the core as ``mask_hold`` (section 14.1). The allocator keeps a copy of it in ``hold_core`` on the core clock and loads an
 allocation result into the way mask registers only while the copy is 0. A
 MASK write goes straight into the way mask registers of the allocator, which
 remain the only store of the masks. The rules between the two are given in
@@ -206,8 +206,8 @@ Clock         Source                                      Period           Use
 ``core_clk``  Port ``clk``                                1.25 ns (10 ns   Everything except the
                                                           in shift mode)   register block
 ``reg_clk``   ``clk`` through the clock gate in           2.5 ns           AXI4-Lite slave and
-              ``umon_clk_div``, open on every other edge,                  registers
-              defined on the buffer after the gate
+              ``umon_clk_div``, open on every other                        registers
+              edge, defined on the buffer after the gate
 ============  ==========================================  ===============  ===========================
 
 The register clock is synchronous with the core clock, so transfers between
@@ -446,8 +446,8 @@ lockup latch.
 
 Two groups of flip-flops are left outside the chains. The first is the pair
 of reset synchronizers. The second is the spare flip-flops (cells named
-``spare_*``), which the release 1.1 layout change places for later
-metal-only fixes. Their clocks and inputs are tied off and their outputs are
+``spare_*``), which the route stage places for later metal-only fixes, as
+the release 1.1 layout change did. Their clocks and inputs are tied off and their outputs are
 open, so they carry no function until a metal-only fix connects them.
 
 Capture (``test_mode`` high, ``scan_en`` low) is stuck-at only and runs at
@@ -525,6 +525,12 @@ MASK writes and the layout revision. Its reason is the change record in
 *Bussum-UMON ports and registers*, section 1.2. The change is confined to
 ``umon_regs`` and is kept as a patch on the release 1.1 RTL (section 13).
 
+It is lifted a third time for the release 1.3 RTL, whose reason is three
+tests that the release 1.2 RTL fails against rules already stated in
+*Bussum-UMON ports and registers* (sections 3.1, 4.5, 5.3 and 7.1). The
+change is confined to ``umon_regs``, ``umon_ctrl`` and ``umon_clk_div``
+(section 14).
+
 13 Release 1.2
 ==============
 
@@ -533,9 +539,9 @@ MASK writes and the layout revision. Its reason is the change record in
 
 Release 1.2 adds one flip-flop and a constant field to the register block.
 ``mask_ign`` in ``umon_regs`` holds STATUS.MASK_IGN on the register clock.
-It is kept in the same process as ``mask_hold`` and clears with it on
+It is kept in the same process as ``hold_reg`` and clears with it on
 ``reg_rst``, which either reset asserts. It sets at the register edge at
-which a MASK write is performed while ``mask_hold`` is 0, whatever the
+which a MASK write is performed while ``hold_reg`` is 0, whatever the
 write's byte strobes, and clears at the edge at which a CTRL write with byte
 strobe 0 set and bit 2 (IGN_CLR) set is performed. A set takes priority over
 a clear, although the slave never performs both on one edge. The STATUS
@@ -557,14 +563,15 @@ metal-only change.
 13.2 Sources
 ------------
 
-The release 1.1 design is frozen as it stands: ``rtl/``, ``tb/``, the
-constraints and the flow stages of releases 1.0 and 1.1. The release 1.2
+At the release 1.2 commit (57646c3), ``rtl/``, ``tb/``, the constraints
+and the flow stages were those of releases 1.0 and 1.1. The release 1.2
 changes to the RTL, the model and the bench are unified diffs in ``eco/``
 (``r12_rtl.patch``, ``r12_model.patch`` and ``r12_bench.patch``).
 ``scripts/r12_sources.sh`` applies them in that order with ``patch -p1`` to
 a copy of ``rtl/`` and ``tb/`` in ``build/umon/r12/src``, and the release
 1.2 synthesis, bench and sign-off read that copy. The RTL patch changes
-``umon_regs`` alone.
+``umon_regs`` alone. Release 1.3 carries the three patches in ``rtl/`` and
+``tb/`` (section 14).
 
 13.3 Start and frozen layers
 ----------------------------
@@ -683,3 +690,69 @@ that no cell and nothing from V5 up changed. The spare check reads the
 spare table after the change, in which every spare put to work carries its
 use and function, and it requires a whole unused group within 40 um of the
 register block.
+
+14 Release 1.3
+==============
+
+14.1 Register block outputs
+---------------------------
+
+The register block takes a register reset one register edge after
+``reg_live`` falls, and ``reg_live`` drops the AXI4-Lite handshake outputs
+at once. Every signal that the register block drives into the core domain
+is therefore gated by ``reg_live``, so that from the edge at which the
+outputs fall the core sees the default values and no request. The gated
+signals are listed below.
+
+=====================  ======================  ==============================
+Signal                 Register                Value while ``reg_live`` is 0
+=====================  ======================  ==============================
+``interval_limit``     ``interval_last``       0x0000_FFFF (INTERVAL 65,536)
+``class_enable``       ``enable_reg``          0xFFFF
+``mask_hold``          ``hold_reg``            0
+``bist_request``       ``bist_write``          0
+``mask_write``         (decode of the write)   0
+``count_issue``        ``count_request``       0
+=====================  ======================  ==============================
+
+The count-read agent in the core domain is reset by the core reset alone,
+so it may still finish a read that a register reset dropped. The read
+state machine therefore leaves READ_IDLE for READ_COUNT_WAIT while the
+agent is busy or its acknowledge is high, and issues the new request only
+when both are low.
+
+``bist_write`` is high for the one register cycle after the edge that
+performs a CTRL write with byte strobe 0 and BIST_START set. The control
+unit keeps its value of the previous core edge and takes the request at
+its rising edge alone, the core edge after the write, where it is ignored
+if ``bist_busy`` is high. STATUS.BIST_BUSY and BIST_STAT.BUSY read
+``bist_busy`` or ``bist_write``.
+
+14.2 Register clock
+-------------------
+
+``umon_clk_div`` drives the register clock from the kit clock gate
+``u_reg_clk_gate`` (``ICGx2`` after the tree stage) and the buffer
+``u_reg_clk_buf``, on which ``reg_clk`` is defined. The divider flip-flop
+``divided`` toggles at every core edge and is cleared with ``div_clear``.
+The gate's enable is ``~divided & ~div_clear``, latched while ``clk`` is
+low, so the gate passes the core edges at which a flip-flop divider would
+have risen, and the register clock is high for the first half of those
+core cycles (edges 1, 2 and 5 of ``clk``). In test mode the gate's SE pin
+passes every edge. Every register clock edge is a core clock edge in
+simulation as in silicon, so the flip-flops of both clocks sample the
+values from before a shared edge. The divider's flip-flop is a data
+flip-flop, on a scan chain but never at a chain end.
+
+14.3 Layout
+-----------
+
+Release 1.3 is laid out from its RTL by the stages of release 1.0 (run
+r16), with the outline, the pins and the floorplan unchanged. The 28 spare
+groups of section 10.1 are placed before the global route, and three
+stages follow the route. ``flow/scan_ends.tcl`` moves the divider's
+flip-flop off a chain end. The ECO rounds repair setup and hold in every
+mode, with the SE pins of the clock gates free in shift and capture.
+``flow/clock_trim.tcl`` brings the register clock's port registers within
+3 ps of 410 ps by the threshold flavour of its root delay buffers, and a
+core sink over 349 ps under it by a faster port leaf delay buffer.

@@ -77,6 +77,13 @@ s12     sign-off      +36.7                     0           +8.7                
 s13     sign-off      +36.7                     0           +8.7                     n/a       0      7,153                   m01_metal_change.rst
 b08     sign-off      +36.7                     0           +8.7                     n/a       0      7,153                   b08_release.rst
 b10     sign-off      +36.7                     0           +8.7                     n/a       0      7,153                   b08_release.rst
+r16     cts           +19.4                     0           +10.7                    n/a       n/a    7,147                   r16_release_1_3.rst
+r16     global route  -65.5                     -66         +6.4                     0         n/a    n/a                     r16_release_1_3.rst
+r16     route         -8.9                      n/a         -5.7                     0         0      n/a                     r16_release_1_3.rst
+r16     eco (final)   +33.2                     0           +0.3                     0         0      n/a                     r16_release_1_3.rst
+s14     sign-off      +33.2                     0           -56.0                    n/a       0      7,233                   r16_release_1_3.rst
+s15     sign-off      +33.2                     0           +7.1                     n/a       0      7,248                   r16_release_1_3.rst
+s16     sign-off      +33.2                     0           +7.1                     n/a       0      7,248                   r16_release_1_3.rst
 ======  ============  ========================  ==========  =======================  ========  =====  ======================  ====================
 
 The sign-off rows (s01 on the r08 layout, s02 on r10, s03 on r11, s04 on
@@ -103,11 +110,16 @@ and record, s12 the sign-off of the fixed route with the figures recorded
 (faults failed on the source copy and were fixed), s13 its release
 run on commit 57646c3, and b08 the rebuild of that commit from a clean
 clone, which stopped on a full disk after r15 and e01 matched; its sign-off
-row is that of the remaining steps on the same build. The flow rows' cell area from r13 on
+row is that of the remaining steps on the same build. Row r16 is the
+release 1.3 layout from its RTL (the eco row is the final stage's report
+and the ECO rounds' worst hold on the extraction), s14 its first sign-off
+with the release 1.2 bench, which failed clocks and slack, and s15 the
+sign-off of the fixed layout with the figures recorded, and s16 its
+release run on commit 9b7c67f. The flow rows' cell area from r13 on
 is the command's; r13 and r14 report no cell area at global route. The own
 checks are recorded in c01_own_checks.rst (r10, r11),
 c02_own_checks.rst (r14), c03_own_checks.rst (r15), e01_eco.rst and
-m01_metal_change.rst. From r15 on the
+m01_metal_change.rst and r16_release_1_3.rst. From r15 on the
 outline and the pins are frozen, capture mode is timed, and the route row
 is the extraction before the ECO.
 
@@ -196,7 +208,7 @@ drc, lvs, power, IR and function checks were not run.
 tag macros stand in four columns with the engine channels between each
 facing pair, and the counter banks stand in the east strip.
 
-``umon_route.png`` shows the final routed database of r15 with fill
+``umon_route.png`` shows the final routed database of r16 with fill
 (``make route-picture``), with the supply nets hidden. The densest wiring
 lies in the engine channels and around the counter banks in the east
 strip.
