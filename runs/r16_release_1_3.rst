@@ -152,7 +152,7 @@ capture at FF.
 The own checks passed on r16 and each failed on its bad input
 (``make -k own-checks-bad flow-ci``, exit 0): scan shift (1,134 shifts)
 and capture (4,405 flops), the four-state simulations, the spare check,
-the gate-level runs of the mask hold and MASK_IGN (111 checks each way),
+the gate-level runs of the mask hold and of MASK_IGN (111 checks),
 the floorplan check (5,470 checks) and check_sdc in all four modes. The
 views check passed on both sides, with 0.2 ps of optimism at worst.
 
