@@ -523,7 +523,8 @@ s15     ``--record`` on r16 after the fixes: SIGNOFF PASS, 30 checks, setup
 s16     ``signoff run --release`` on the release commit 9b7c67f: SIGNOFF
         PASS, 31 checks, nothing open
 b11     ``make signoff SIGNOFF_ARGS=--release`` from a shallow clone of
-        9b7c67f; its result is in the record r16
+        9b7c67f: passed in one piece in 159 minutes (SIGNOFF PASS, 31
+        checks, targets 13 of 13, own checks, views check, MATCH)
 ======  ======================================================================
 
 9.3 Figures

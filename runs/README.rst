@@ -84,6 +84,7 @@ r16     eco (final)   +33.2                     0           +0.3                
 s14     sign-off      +33.2                     0           -56.0                    n/a       0      7,233                   r16_release_1_3.rst
 s15     sign-off      +33.2                     0           +7.1                     n/a       0      7,248                   r16_release_1_3.rst
 s16     sign-off      +33.2                     0           +7.1                     n/a       0      7,248                   r16_release_1_3.rst
+b11     sign-off      +33.2                     0           +7.1                     n/a       0      7,248                   r16_release_1_3.rst
 ======  ============  ========================  ==========  =======================  ========  =====  ======================  ====================
 
 The sign-off rows (s01 on the r08 layout, s02 on r10, s03 on r11, s04 on
@@ -115,7 +116,8 @@ release 1.3 layout from its RTL (the eco row is the final stage's report
 and the ECO rounds' worst hold on the extraction), s14 its first sign-off
 with the release 1.2 bench, which failed clocks and slack, and s15 the
 sign-off of the fixed layout with the figures recorded, and s16 its
-release run on commit 9b7c67f. The flow rows' cell area from r13 on
+release run on commit 9b7c67f. Row b11 is the rebuild of that commit from
+a clean clone, in one piece in 159 minutes. The flow rows' cell area from r13 on
 is the command's; r13 and r14 report no cell area at global route. The own
 checks are recorded in c01_own_checks.rst (r10, r11),
 c02_own_checks.rst (r14), c03_own_checks.rst (r15), e01_eco.rst and

@@ -156,6 +156,21 @@ the gate-level runs of the mask hold and of MASK_IGN (111 checks),
 the floorplan check (5,470 checks) and check_sdc in all four modes. The
 views check passed on both sides, with 0.2 ps of optimism at worst.
 
+The rebuild of the release commit from a clean checkout (b11),
+``make signoff SIGNOFF_ARGS=--release NUM_THREADS=8`` on a shallow clone of
+9b7c67f from an empty build folder, passed in one piece in 9,513 s
+(159 minutes), partly beside other runs. Its stages repeated r16's figures
+(``6_scan.spef`` equal but for its date, the same ECO and clock trim
+lines), and it ended::
+
+    SIGNOFF PASS umon: 31 passed; not applicable: frozen, antenna, levels
+    targets: 13 of 13 met
+    GATESIM PASS: 111 checks on build/umon/6_final.v in 59 s
+    VIEWS CHECK PASS
+    MATCH umon.gds 2574ab91b1defc3f0ced3bd6d3da8db4535a2037b335278fdf39b316e80f6cab
+    MATCH umon.v db9fd314d46ecb9d48cfd99a4f2b7005227a0a2dd20aecb20e1b773d463a8f46
+    MATCH umon.spef 948e16aa1904bb020bd5769c3770de1ef771c469412fbb8f237599219da80b22
+
 5. Not done
 ===========
 

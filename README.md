@@ -103,10 +103,12 @@ record r16 gives each cause and fix. The figures were recorded by s15
 (`--record`). The target script met 13 of 13 targets on r16.
 `signoff/pending` has no row.
 
-The rebuild of the release commit from a clean checkout is b11,
-`make signoff SIGNOFF_ARGS=--release NUM_THREADS=8` on a shallow clone of
-9b7c67f from an empty build folder; its result is recorded in the run
-record r16 once it has finished.
+The rebuild of the release commit from a clean checkout passed in one
+piece in b11: `make signoff SIGNOFF_ARGS=--release NUM_THREADS=8` on a
+shallow clone of 9b7c67f from an empty build folder took 159 minutes on a
+15-core machine with 48 GiB, partly beside other runs. It gave SIGNOFF PASS
+with 31 checks, targets 13 of 13, every own check, the views check and
+MATCH with the committed manifest for the GDS, netlist and SPEF.
 
 The table gives release 1.3 against release 1.2. Both were measured by the
 same command and the same target script.
@@ -166,7 +168,7 @@ own commit with `make signoff SIGNOFF_ARGS=--release NUM_THREADS=8`.
 | 1.0.1 | 090ac8f | r15, new timing views | b05, 144 minutes |
 | 1.1 | b91d2c0 | e01, the change on r15 | b07, 129 minutes |
 | 1.2 | 57646c3 | m01, the metal change on e01 | b10, 142 minutes (b08 stopped on a full disk, b09 was cut off) |
-| 1.3 | 9b7c67f | r16, laid out from the release 1.3 RTL | b11 (see the run record r16) |
+| 1.3 | 9b7c67f | r16, laid out from the release 1.3 RTL | b11, 159 minutes |
 
 The hand-off set is committed in `handoff/` (abstract LEF, early and late
 Liberty views, stand-alone SDC a mode, scan description, pin table, spare
@@ -246,7 +248,7 @@ already stated. Coverage (99.2% of lines, 98.7% of branches) and mutants run in 
 | `make signoff` | Every stage from a clean build folder and the hand-off set, then `signoff run signoff/umon.toml` (`SIGNOFF_ARGS=--release` for a release), the target script, the own checks, the views check, and `make handoff-match`, which compares the rebuilt GDS, netlist and SPEF with the committed manifest |
 
 A release is rebuilt from a clean checkout by
-`make signoff SIGNOFF_ARGS=--release NUM_THREADS=8`. Release 1.2's rebuild, with its base and the release 1.1 change, took 142 minutes at eight threads on a 15-core machine with 48 GiB (b10).
+`make signoff SIGNOFF_ARGS=--release NUM_THREADS=8`. Release 1.3's rebuild took 159 minutes at eight threads on a 15-core machine with 48 GiB (b11), and release 1.2's, with its base and the release 1.1 change, 142 minutes (b10).
 
 The files of the earlier changes are kept in the tree but are outside the
 build and CI, since the release 1.3 layout is made from its RTL. Each runs
